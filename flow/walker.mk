@@ -35,7 +35,8 @@ WALKER_FLOOR_IN = flow/stw_walker/config.mk flow/common/scan_swap.tcl \
                   $(addprefix flow/stw_walker/,floorplan.tcl macros.tcl pins.tcl pdn.tcl pdn_pins.tcl)
 WALKER_PLACE_IN = flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/stw_walker/corridor.tcl \
                   flow/stw_walker/post_resize.tcl
-WALKER_CTS_IN   = flow/common/pre_cts.tcl flow/stw_walker/pre_cts.tcl flow/stw_walker/post_cts.tcl \
+WALKER_CTS_IN   = flow/common/pre_cts.tcl flow/stw_walker/pre_cts.tcl flow/stw_walker/clock_rooms.tcl \
+                  flow/stw_walker/post_cts.tcl \
                   flow/stw_walker/corridor.tcl
 
 .PHONY: walker-synth walker-floorplan walker-place walker-cts walker-grt walker-route walker-final

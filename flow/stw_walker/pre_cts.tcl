@@ -27,3 +27,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+source [file join [file dirname [info script]] clock_rooms.tcl]
