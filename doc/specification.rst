@@ -736,20 +736,23 @@ Channel A       20.80 um     Line buffer bits 127 to 0 and the low half of
                              the key compare
 D0              R0           Pins face channel A
 D2              MY           Pins face channel B
-Channel B       41.55 um     Line buffer bits 384 to 128, the high half of
+Channel B       41.11 um     Line buffer bits 384 to 128, the high half of
                              the key compare, the action select and the
                              retire register
 D1              R0           Pins face channel B
-Gap             4.45 um      Address buffers and tie cells of D3
+Gap             4.88 um      Address buffers and tie cells of D3
 D3              R0           Pins face the gap
 =============== ============ ================================================
 
 The channels are set at 20.52, 41.04 and 4.32 um (``WALKER_CHANNEL_WIDTHS``)
 and come out a few sites wider, because each data macro and the key macro
 steps west until the centres of its pins lie on M5 tracks, at least 0.2 um
-from the walker's M5 supply straps. The pins are 24 nm stubs inside the
-macro's M1 to M4 obstruction, so the detailed router can reach them only by
-a via from M5.
+from the walker's M5 supply straps, and until the macro edge on the pin
+side lies within 0.1 um of the edge of the global router's 0.57 um tile
+that holds the pins. The pins are 24 nm stubs inside the macro's M1 to M4
+obstruction, so the detailed router can reach them only by a via from M5.
+A tile that the macro covers only in part is open on M4 to the global
+router, which then leads guides into the obstruction.
 
 The descriptor, tag and state macros stand along the outer edge further
 out, above the picker, the CRC, the tag compare and the context registers.

@@ -63,6 +63,14 @@ set straps [dict create width 0.12 spacing 0.072 pitch 2.976 offset 1.5]
 # data and key macros therefore step west by whole sites until their pin
 # centres sit on a track, within 3 nm (the site grid allows no closer for D2,
 # which is mirrored), with no strap closer than 0.2 um to the pins.
+#
+# D1 then failed once more, with its pin column 0.5 um inside the global
+# router's tile (0.57 um from the die origin) and the macro edge 72 nm short
+# of the tile's far side. The router took such a tile as open on M4 and led
+# guides across the tile edge inside the obstruction (DRT-0255 at a source
+# on M4 at the tile edge). Every macro that routed had its pin-side edge
+# within 0.1 um of its pin tile's edge, so the macros now also keep that.
+set router_tile 0.57
 proc pin_centre {name orient} {
   set master [[ord::get_db] findMaster $name]
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -83,7 +91,7 @@ proc pin_centre {name orient} {
   error "floorplan: $name has no signal pin"
 }
 
-proc on_track {x name orient straps} {
+proc on_track {x name orient straps tile} {
   dict with straps {}
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -96,10 +104,21 @@ proc on_track {x name orient straps} {
     track_start track_count track_pitch
   set centre [expr {round([pin_centre $name $orient] * $micron)}]
   set origin [expr {round($x * $micron)}]
-  for {set step 0} {$step < 64} {incr step} {
+  set tile   [expr {round($tile * $micron)}]
+  set width  [[[ord::get_db] findMaster $name] getWidth]
+  for {set step 0} {$step < 256} {incr step} {
     set position [expr {$origin - $step * $site}]
     set miss [expr {($position + $centre - $track_start) % $track_pitch}]
     if {min($miss, $track_pitch - $miss) > 3} {
+      continue
+    }
+    set tile_x [expr {($position + $centre) / $tile * $tile}]
+    if {$orient eq "MY"} {
+      set open [expr {$tile_x + $tile - $position - $width}]
+    } else {
+      set open [expr {$position - $tile_x}]
+    }
+    if {$open > round(0.1 * $micron)} {
       continue
     }
     set phase [expr {($position + $centre - $first) % $period}]
@@ -107,14 +126,14 @@ proc on_track {x name orient straps} {
       return [expr {$position / double($micron)}]
     }
   }
-  error "floorplan: no site near $x puts the pins of $name on an M5 track clear of the straps"
+  error "floorplan: no site near $x puts the pins of $name on an M5 track clear of the straps and tile edges"
 }
 
-set d3_x   [on_track [snap_down [expr {$core_x1 - $data_width}] $core_x0 $site_width] fakeram_256x128 R0 $straps]
-set d1_x   [on_track [snap_down [expr {$d3_x - $valid_gap_width - $data_width}] $core_x0 $site_width] fakeram_256x128 R0 $straps]
-set d2_x   [on_track [snap_down [expr {$d1_x - $channel_b_width - $data_width}] $core_x0 $site_width] fakeram_256x128 MY $straps]
-set d0_x   [on_track [snap_down [expr {$d2_x - $data_width}] $core_x0 $site_width] fakeram_256x128 R0 $straps]
-set key_x  [on_track [snap_down [expr {$d0_x - $channel_a_width - $key_width}] $core_x0 $site_width] fakeram7_64x256 R0 $straps]
+set d3_x   [on_track [snap_down [expr {$core_x1 - $data_width}] $core_x0 $site_width] fakeram_256x128 R0 $straps $router_tile]
+set d1_x   [on_track [snap_down [expr {$d3_x - $valid_gap_width - $data_width}] $core_x0 $site_width] fakeram_256x128 R0 $straps $router_tile]
+set d2_x   [on_track [snap_down [expr {$d1_x - $channel_b_width - $data_width}] $core_x0 $site_width] fakeram_256x128 MY $straps $router_tile]
+set d0_x   [on_track [snap_down [expr {$d2_x - $data_width}] $core_x0 $site_width] fakeram_256x128 R0 $straps $router_tile]
+set key_x  [on_track [snap_down [expr {$d0_x - $channel_a_width - $key_width}] $core_x0 $site_width] fakeram7_64x256 R0 $straps $router_tile]
 
 set channel_a [list [expr {$key_x + $key_width}] $d0_x]
 set channel_b [list [expr {$d2_x + $data_width}] $d1_x]
