@@ -749,8 +749,9 @@ and come out a few sites wider, because each data macro and the key macro
 steps west until the centres of its pins lie on M5 tracks, at least 0.2 um
 from the walker's M5 supply straps, and until the macro edge on the pin
 side lies within 0.1 um of the edge of the global router's 0.57 um tile
-that holds the pins. The pins are 24 nm stubs inside the macro's M1 to M4
-obstruction, so the detailed router can reach them only by a via from M5.
+that holds the pins. Every macro also stands up to one M4 pitch below the
+row grid, so that its pin centres lie on M4 tracks. The pins are 24 nm
+stubs at the macro's edge, inside its M1 to M4 obstruction.
 A tile that the macro covers only in part is open on M4 to the global
 router, which then leads guides into the obstruction.
 

@@ -163,6 +163,39 @@ set table_y [snap_down [expr {$macro_top - $table_height}] $core_y0 $row_height]
 set state_y [snap_down [expr {$macro_top - $state_height}] $core_y0 $row_height]
 
 # ----------------------------------------------------------------------------
+# Pin rows on M4 tracks
+# ----------------------------------------------------------------------------
+# On the row grid the data macros' pin centres fall half an M4 pitch off the
+# tracks, so a wire on a track only touches a pin's edge and every pin had
+# to be reached by a via from its single M5 track. The key macro failed so
+# in run 48, with its pins 12 nm off. Each macro steps down by less than a
+# pitch until its pin centres lie on M4 tracks, as the stock macro placer's
+# snapping does.
+proc on_row_track {y name} {
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] \
+    track_start track_count track_pitch
+  set master [[ord::get_db] findMaster $name]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set origin [expr {round($y * $micron)}]
+  set miss   [expr {($origin + $centre - $track_start) % $track_pitch}]
+  return [expr {($origin - $miss) / double($micron)}]
+}
+
+set data_y  [on_row_track $data_y  fakeram_256x128]
+set key_y   [on_row_track $key_y   fakeram7_64x256]
+set table_y [on_row_track $table_y fakeram7_128x64]
+set state_y [on_row_track $state_y fakeregfile_64x64]
+
+# ----------------------------------------------------------------------------
 # Pin spans on the spine edge
 # ----------------------------------------------------------------------------
 # Pins keep a margin from each macro edge, so no pin sits in front of a macro.
