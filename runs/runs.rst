@@ -60,6 +60,16 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 37  stw_walker   global placement -0.2      -0.2      -12.2     n/a      n/a      41,869    7,773
 38  stw_walker   global route     -75.0     -1,345.7  -52.1     0        n/a      n/a       n/a
 39  stw_walker   detailed route   n/a       n/a       n/a       n/a      n/a      n/a       n/a
+40  stw_walker   global route     -277.8    -20,911.4 -205.7    0        n/a      n/a       n/a
+41  stw_walker   detailed route   n/a       n/a       n/a       n/a      n/a      n/a       n/a
+42  stw_walker   global route     -0.1      -0.1      +5.9      0        n/a      48,098    n/a
+43  stw_walker   global placement +9.9      n/a       n/a       n/a      n/a      n/a       n/a
+44  stw_walker   global route     -24.4     -271.4    +5.6      0        n/a      n/a       n/a
+45  hagfish_stw  global placement +21.0     0.0       -2.1      n/a      n/a      36,860    6,108
+46  hagfish_stw  clock tree       +13.2     n/a       +6.0      n/a      n/a      n/a       n/a
+47  hagfish_stw  global route     -18.1     -1,065.2  +3.6      0        n/a      n/a       n/a
+48  stw_walker   detailed route   n/a       n/a       n/a       n/a      n/a      n/a       n/a
+49  stw_walker   global route     -6.2      -15.5     -1.4      0        n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -108,6 +118,20 @@ descriptor macros (record 09). Run 37 is the placement of commit 3b97994,
 with the outer macros back at their first places, and run 38 its clock
 tree and global route step with repair. Run 39 is the detailed route of
 run 38, stopped in its first iteration at D1's pins (record 09).
+Run 40 is the rebuild of commit 48e3b8d through the global route step with
+repair, and run 41 its detailed route, stopped in its first iteration at
+D1 (record 11). Run 42 is a trial of the clock rooms on run 40's placement.
+Runs 43 and 44 are the walker of commits af394ab and 7cfce71 (clock rooms,
+D1 on a router tile edge) placed and through its clock tree and global
+route step. Runs 45 to 47 are the top on the RTL of commit 513884f with
+the views of run 40's placed walker: placed, after its clock tree with
+2,758 hold buffers, and after its global route step, with hold against the
+6 ps margin at the clock tree.
+Run 48 is the detailed route of run 44, stopped at 60% of its first
+iteration at the key macro's pins. Run 49 is the walker of commit c511702
+(macro pins on M4 tracks) through its global route step with repair:
++11.0 ps placed, 1,582 hold buffers at the clock tree and 299 at the
+route step.
 
 2 Records
 =========
@@ -131,4 +155,6 @@ Record                         Decision
                                global route's parasitics
 10_top_clock_route.rst         Top clock tree and global route; the fill
                                router's port register loses its clock gate
+11_walker_rooms_tiles.rst      Walker clock tree built room by room, and
+                               macro pin edges on router tile edges
 ============================== =================================================
