@@ -54,8 +54,12 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# Detailed route, then the timing repair on the routed database
 top-route: top-grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_drt.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(TOP_ORFS) do-finish do-gds
