@@ -137,3 +137,18 @@ overflow::
     before repair   worst slack max  -36.12   worst slack min -14.93
     after repair    worst slack max   -6.17   worst slack min  -1.44
                     tns max -15.49
+
+6 Detailed route
+================
+
+The detailed route of run 49 finished its first iteration after 68
+minutes at 8 threads (19.7 GB) with no DRT-0255 error, the first walker
+route to do so::
+
+    [INFO DRT-0199]   Number of violations = 25672.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    Short                0      1   2037    125    879     47    835     48    188
+    [INFO DRT-0267] cpu time = 07:43:42, elapsed time = 01:08:20, memory = 19586.88 (MB)
+
+Its later iterations were still running when this record was written, so
+no DRC count, extraction or routed timing exists yet.

@@ -70,6 +70,7 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 47  hagfish_stw  global route     -18.1     -1,065.2  +3.6      0        n/a      n/a       n/a
 48  stw_walker   detailed route   n/a       n/a       n/a       n/a      n/a      n/a       n/a
 49  stw_walker   global route     -6.2      -15.5     -1.4      0        n/a      n/a       n/a
+50  hagfish_stw  detailed route   n/a       n/a       n/a       n/a      n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -130,8 +131,11 @@ the views of run 40's placed walker: placed, after its clock tree with
 Run 48 is the detailed route of run 44, stopped at 60% of its first
 iteration at the key macro's pins. Run 49 is the walker of commit c511702
 (macro pins on M4 tracks) through its global route step with repair:
-+11.0 ps placed, 1,582 hold buffers at the clock tree and 299 at the
-route step.
++14.4 ps placed (41,797 cells, 7,764 um2, SLVT 6.9%), 1,582 hold buffers
+at the clock tree and 299 at the route step. Run 50 is the detailed route
+of run 47 (the top), stopped at 60% of its first iteration with 11,885
+violations and 28.8 GB in use at 6 threads, so that the walker's route
+beside it (19.7 GB) would not run out of memory.
 
 2 Records
 =========

@@ -14,9 +14,9 @@ read port. The design is built in the ASAP7 kit for a 1.0 GHz core clock.
 
 The targets are the specification's. The figures come from the RTL of
 commits 9e26d60 (walker) and 513884f (top, fill router) and the flow of
-commits cbc91e9 to 48e3b8d, in the runs named in the last column and
-recorded in [runs/runs.rst](runs/runs.rst). No level is signed off and no
-level has been detail-routed. Timing before routing uses estimated wire
+commit c511702, in the runs named in the last column and recorded in
+[runs/runs.rst](runs/runs.rst). No level is signed off and neither level
+has finished its detailed route. Timing before routing uses estimated wire
 parasitics and the SRAMs' typical-only views derated by 10%, so every
 timing figure here is an estimate.
 
@@ -26,18 +26,18 @@ timing figure here is an estimate.
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 31 | bench `+test=missbound` |
-| Setup, functional mode, slow corner | no negative slack | walker -0.2 ps placed (+24.6 ps in run 29), -75.0 ps with global-route parasitics after the clock tree and repair (-12.3 ps in run 36); top +57.7 ps placed, -172.8 ps at its global route (the fill router's clock gate, since removed from the RTL) | runs 37, 29, 38, 36, 18 and 34 |
-| Hold, functional mode, fast corner | no negative slack | walker -52.1 ps with global-route parasitics after repair (-19.5 ps in run 36), on scan-in paths of one register; top +5.3 ps at its global route, against a 6 ps margin | runs 38, 36 and 34 |
+| Setup, functional mode, slow corner | no negative slack | walker +14.4 ps placed, -6.2 ps with global-route parasitics after the clock tree and repair; top +21.0 ps placed, +13.2 ps after its clock tree, -18.1 ps at its global route (on the placed walker's views) | runs 49, 45, 46 and 47 |
+| Hold, functional mode, fast corner | no negative slack | walker -1.4 ps with global-route parasitics after repair; top +3.6 ps at its global route, against a 6 ps margin | runs 49 and 47 |
 | Setup and hold, scan shift mode | no negative slack | not run | |
-| SLVT share of cells | at most 28% | walker 6.8%, top 6.4% (placed) | runs 29 and 18 |
-| Walker starting utilization | 54% | 54.2% | run 29 |
+| SLVT share of cells | at most 28% | walker 6.9%, top 5.0% (placed) | runs 49 and 45 |
+| Walker starting utilization | 54% | 54.2% | run 49 |
 | Plain channels between partitions | at most 12 um | 11.88 um | run 18 |
 | Static IR drop, walker share | at most 0.5% | 1.66% (estimate on the placed walker of record 02, not rerun) | run 5 |
 | Static IR drop, top share | at most 2.5% | 2.10% VDD (estimate of record 03, not rerun) | record 03 |
-| Walker global route overflow | none | 0 placed, and 0 after the clock tree with repair | runs 15, 32, 36 and 38 |
-| Top global route overflow | none | 0 placed after 15 rounds, and 0 after the clock tree (trial on the placed walker's views) | runs 27 and 34 |
-| Walker cells, placed | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 41,743 | run 29 |
-| Top cells, placed | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 35,539 | run 18 |
+| Walker global route overflow | none | 0 after the clock tree with repair | run 49 |
+| Top global route overflow | none | 0 after the clock tree with repair | run 47 |
+| Walker cells, placed | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 41,797 | run 49 |
+| Top cells, placed | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 36,860 | run 45 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 25 and 20 (walker), 29 and 15 (top) | CI (`signoff run --only mutants`) |
 | Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | CI (`signoff run --only coverage`) |
 
@@ -48,45 +48,35 @@ review table (`doc/`); the reference model and the self-checking bench,
 which meets the three throughput and latency targets, with coverage and
 mutants in CI; the full-size RTL of both levels; constraints for both
 modes; both levels placed at 1.0 GHz on their designed floorplans within
-the placed-timing bar (walker -0.2 ps after a setup repair at placement,
-run 37 and record 09; top +57.7 ps); global routes without overflow at
-both levels, the top's once the router stops halving M6 over the walkers
-(record 08, review finding R9 at global route); and the project's own checks
-(floorplan and scan targets, SLVT share, scan shift simulation, four-state
-reset, flat timing), each seen to fail on a bad input.
+the placed-timing bar; clock trees and global routes without overflow at
+both levels, with timing within 20 ps after the route step's repair
+(review finding R9 at global route, record 08); the walker's clock tree
+built room by room between its macro walls (record 11); and the project's
+own checks (floorplan and scan targets, SLVT share, scan shift simulation,
+four-state reset, flat timing), each seen to fail on a bad input.
 
 Open, each listed in `signoff/pending` or in the table above:
 
-- Detailed routing. The walker's first two detailed routes stopped in their
-  first iteration with DRT-0255 at macro pins (record 09): the pins are
-  24 nm stubs under an M1 to M4 obstruction that only a via from an M5
-  track reaches. With pin centres on M5 tracks the key macro stopped
-  failing; the state and descriptor macros failed there and are back at
-  their first places; D1 failed in all three routes, the last time (run
-  39) with its pins 12 nm from an M5 supply strap. The data and key macros
-  now also keep their pins 0.2 um from the straps (commit 48e3b8d), checked
-  on the floorplan arithmetic only; the walker was being rebuilt with it
-  when these figures were taken. So there is no GDS, no routed view, no DRC count and
-  no sign-off run after placement, and `make signoff` has not run from a
-  clean checkout. Flat timing has run only on
-  placement estimates.
-- The walker's clock tree is built across its macro walls, and the routed
-  detours make some clocks up to 140 ps later than the tree builder
-  expected (record 09). The global route step now repairs on the route's
-  parasitics, which leaves -20 to -52 ps of hold on scan-in paths and up
-  to -75 ps of setup on a scan output (runs 36 and 38); a
-  routed-database ECO step is not written yet.
-- The top's clock tree and global route ran only as a trial on the placed
-  walker's views (record 10), and it has not been detail-routed. Its
-  antenna repair and check after the global route took about 35 minutes.
+- Detailed routing. The walker's detailed route (from run 49) finished its
+  first iteration without the DRT-0255 pin access errors that had stopped
+  runs 35, 36, 39, 41 and 48, and was still in its later iterations when
+  these figures were taken. The macros now stand with their pin centres on
+  M4 tracks and with their pin-side edges on the global router's tiles
+  (record 11). So there is no GDS, no routed view, no DRC count and no
+  sign-off run after placement yet, and `make signoff` has not run from a
+  clean checkout. Flat timing has run only on placement estimates.
+- The top's detailed route (run 50, on the placed walker's views) was
+  stopped at 60% of its first iteration at 28.8 GB, beside the walker's
+  route; it needs the machine's memory to itself.
+- A routed-database timing repair (`flow/common/route_eco.tcl`) is written
+  as a stage of both levels' flows but has not yet run.
 - The walker's static IR estimate (1.66%) is above its 0.5% share and has
   not been rerun on the new outline.
 - Mutants on the walker stay one short of the bar (25 of 30); the five
   survivors change nothing at the ports.
 - Cell counts are well above the plan's estimates (record 01).
-- RTL freeze is not declared: the top's RTL changed in this pass (the fill
-  router's port register, record 10), and neither level has a routed
-  result that could still call for changes.
+- RTL freeze is not declared: neither level has a routed result that
+  could still call for changes.
 - CI takes about 27 minutes against the 20-minute aim; the walker's
   synthesis and placement are most of it.
 
