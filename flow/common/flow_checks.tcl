@@ -54,6 +54,30 @@ if {![info exists ::env(CHECK_ENDPOINTS)] || $::env(CHECK_ENDPOINTS)} {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# A macro stands on the row grid, or else with the centre of every signal
+# pin on a track of its horizontal layer, as the walker's macros stand so
+# that the router reaches their pins along M4.
+proc pins_off_tracks {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box   [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$box getTechLayer]
+    if {[$layer getDirection] ne "HORIZONTAL"} {
+      return [[$iterm getMTerm] getName]
+    }
+    lassign [[$block findTrackGrid $layer] getGridPatternY 0] start count pitch
+    lassign [$iterm getAvgXY] found x y
+    set miss [expr {($y - $start) % $pitch}]
+    if {min($miss, $pitch - $miss) > 3} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+  return ""
+}
+
 set core [$block getCoreArea]
 set row  [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
@@ -76,8 +100,11 @@ foreach inst [$block getInsts] {
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     problem "macro $name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-    problem "macro $name is off the placement grid"
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    problem "macro $name is off the site grid"
+  }
+  if {([$box yMin] - [$core yMin]) % $row_height && [pins_off_tracks $inst] ne ""} {
+    problem "macro $name is off the row grid, and its pin [pins_off_tracks $inst] is off the tracks"
   }
 }
 foreach first $macros {
