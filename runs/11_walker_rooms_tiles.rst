@@ -3,9 +3,9 @@
 .. Walker clock rooms and macro pins on router tile edges
 .. ==========================================================================
 
-==============================================================
+===============================================================
 Run record 11: walker clock rooms and pins on router tile edges
-==============================================================
+===============================================================
 
 1 Rebuild with the strap clearance
 ==================================
