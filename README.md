@@ -62,12 +62,19 @@ Open, each listed in `signoff/pending` or in the table above:
   runs 35, 36, 39, 41 and 48, and was still in its later iterations when
   these figures were taken. The macros now stand with their pin centres on
   M4 tracks and with their pin-side edges on the global router's tiles
-  (record 11). So there is no GDS, no routed view, no DRC count and no
-  sign-off run after placement yet, and `make signoff` has not run from a
-  clean checkout. Flat timing has run only on placement estimates.
+  (record 11). So there is no GDS, no routed view and no DRC count yet,
+  the sign-off checks that read them are listed in `signoff/pending`, and
+  `make signoff` has not run from a clean checkout. Flat timing has run
+  only on placement estimates.
 - The top's detailed route (run 50, on the placed walker's views) was
   stopped at 60% of its first iteration at 28.8 GB, beside the walker's
   route; it needs the machine's memory to itself.
+- The gate-level bench on the walker's synthesized netlist fails at the
+  first clock edge from two of its four starting states: the top's
+  `result_valid` shows a transfer while `rst_n` is low, because with
+  `rst_n` low from time zero the simulator never fires the reset
+  synchronizer's asynchronous clear (run 51, record 12). The fix, in the
+  port's gating or in the bench's reset sequence, is not made yet.
 - A routed-database timing repair (`flow/common/route_eco.tcl`) is written
   as a stage of both levels' flows but has not yet run.
 - The walker's static IR estimate (1.66%) is above its 0.5% share and has
