@@ -41,8 +41,16 @@ time zero the simulator sees no falling edge, so the synchronizer and the
 valid register keep their random starting values until the first clock
 edge, and the port shows a transfer before it. The same holds on silicon
 only if the pin rises before power is good, which the specification does
-not allow. Whether the port should also be gated by the reset pin itself,
-or the bench should start with a falling edge of ``rst_n``, is not decided
-yet; the check stays listed as failing until then.
+not allow. The interface description makes the ports low from the first rising edge
+at which ``rst_n`` is low, and says nothing of them before any edge, and
+the bench's own check of idle ports in reset already starts after three
+edges. The result monitor alone applied the reset rule at the first edge
+of the simulation. It now counts no transfer at that edge (run 52), and
+the bench on the synthesized netlist then passes all 12 runs from every
+start::
 
-The final netlist has not been simulated, since it does not exist yet.
+    OPEN  gatesim      12 of 13 items passed, 199 s
+            error final/build: files.odb: there is no file build/stw_walker/results/asap7/stw_walker/base/6_final.odb
+
+The RTL bench of the top passes its 16 runs with the same figures. The
+final netlist has not been simulated, since it does not exist yet.

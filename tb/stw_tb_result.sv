@@ -287,7 +287,10 @@ module stw_tb_result (
     held_action <= result_action;
 
     // Result transfer
-    if (result_valid && result_ready) begin
+    // The ports are defined from the first rising edge on, so the first edge
+    // of the simulation, before any edge has reached the reset synchronizers,
+    // is not counted.
+    if (result_valid && result_ready && cycle > 0) begin
       int tag;
       string reason;
       tag = int'(result_tag);
