@@ -150,5 +150,17 @@ route to do so::
     Short                0      1   2037    125    879     47    835     48    188
     [INFO DRT-0267] cpu time = 07:43:42, elapsed time = 01:08:20, memory = 19586.88 (MB)
 
-Its later iterations were still running when this record was written, so
-no DRC count, extraction or routed timing exists yet.
+The later iterations converged slowly, each taking about an hour at 8
+threads:
+
+========= ========== ==========
+Iteration Violations Minutes
+========= ========== ==========
+0         25,672     68
+1         4,286      75
+2         3,354      55
+========= ========== ==========
+
+The route was stopped in its fourth iteration, when the session ended, so
+no DRC count, extraction or routed timing exists yet. The next route should
+have the machine to itself at 14 threads.

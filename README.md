@@ -59,8 +59,9 @@ Open, each listed in `signoff/pending` or in the table above:
 
 - Detailed routing. The walker's detailed route (from run 49) finished its
   first iteration without the DRT-0255 pin access errors that had stopped
-  runs 35, 36, 39, 41 and 48, and was still in its later iterations when
-  these figures were taken. The macros now stand with their pin centres on
+  runs 35, 36, 39, 41 and 48, and came down to 3,354 violations after
+  three iterations of about an hour each before it was stopped with the
+  session (record 11). The macros now stand with their pin centres on
   M4 tracks and with their pin-side edges on the global router's tiles
   (record 11). So there is no GDS, no routed view and no DRC count yet,
   the sign-off checks that read them are listed in `signoff/pending`, and
