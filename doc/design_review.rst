@@ -114,9 +114,11 @@ the following table.
        corridor gets a repeater in it (sections 12.2, 12.3 and 14.6).
      - The walker's global route ends without overflow after placement
        (runs/06, run 15) and after the clock tree with repair (runs/09,
-       runs 32, 36 and 38). The detailed route has not yet completed (runs
-       35, 36 and 39 stopped at macro pin access, record 09), so R7 is not
-       closed.
+       runs 32, 36, 38 and 49). The detailed route has not yet completed.
+       Runs 35, 36, 39, 41 and 48 stopped at macro pin access (records 09
+       and 11); with the macros' pins on M4 tracks and their edges on the
+       router's tiles, run 49 passed its first iteration and came down to
+       3,354 violations in three, so R7 is not closed.
        ``scripts/check_floorplan.py`` holds the pin sides and groups in
        CI.
    * - R8
