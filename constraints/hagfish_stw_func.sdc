@@ -113,6 +113,15 @@ set_input_delay  {*}$apb_edge  -min 0    $scan_apb_input
 set_output_delay {*}$apb_edge  -max 5000 $scan_apb_output
 set_output_delay {*}$apb_edge  -min 0    $scan_apb_output
 
+# A scan input reaches only a chain's first SI pin (scan_stitch.tcl joins
+# nothing else to it), every SE is on scan_en (scan_swap.tcl), and scan_en
+# is held at 0 in this mode, so every scan flop takes D and no scan input
+# is captured.
+# The setup check is therefore false here and is made by the shift mode at
+# 100 MHz. The hold check stays, since it is the shift mode's check on the
+# same edge, and the flow, which runs this mode alone, must repair it.
+set_false_path -setup -from [concat $scan_core_inputs $scan_apb_input]
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

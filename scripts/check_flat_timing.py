@@ -160,6 +160,8 @@ def parse_session(log):
                                              "partial": int(words[7]), "names": words[8:]}
                 elif kind == "clock":
                     results["period"] = float(words[4])
+                elif kind == "scan_enables":
+                    results["scan_enables"] = int(words[2])
                 elif kind in ("setup", "hold"):
                     results[kind] = (float(words[2]), float(words[3]), int(words[4]))
                 elif kind == "walker_clock":

@@ -168,6 +168,25 @@ proc flat_load {} {
     }
   }
 
+  # Shift mode: the timer passes no rising edge through an ICG whose SE is
+  # held at 1, which would leave every gated register unclocked. The mode's
+  # constants move from the test ports to the scan flops' SE pins, so the
+  # scan path is still the one timed and the gates are timed as open.
+  if {$::env(FLAT_MODE) eq "shift"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set scan_enables {}
+    foreach cell [all_registers -cells] {
+      if {[string match SDF* [get_property $cell ref_name]]} {
+        lappend scan_enables [get_pins [get_full_name $cell]/SE]
+      }
+    }
+    if {![llength $scan_enables]} {
+      error "no scan flop in the shift mode"
+    }
+    set_case_analysis 1 $scan_enables
+    result scan_enables [llength $scan_enables]
+  }
+
   # The timer has no query for the clock uncertainty, so it is read back
   # from the constraints as written.
   set written [file join $::env(FLAT_OUT) constraints_$::env(FLAT_MODE)_$corner.sdc]
