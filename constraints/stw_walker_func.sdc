@@ -136,4 +136,8 @@ if {[info exists ::env(SCAN_PINS_FREE)]} {
   set sram_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
   set sram_clocks [get_pins -of_objects $sram_cells -filter "direction == input && (name == clk || name == wclk || name == rclk)"]
   set_clock_uncertainty -hold [expr {10 + $sram_hold_gap}] $sram_clocks
+  # A pin's uncertainty replaces the clock's for setup as well, which left
+  # every SRAM capture without its 30 ps in the flow (run 95: +19.5 ps into
+  # u_data3's address against -10.5 ps at sign-off), so setup is set again.
+  set_clock_uncertainty -setup 30 $sram_clocks
 }

@@ -209,13 +209,14 @@ Fill data        124 of the 1,540 fill inputs of the four walkers reach the
                  these inputs alone without touching setup.
 Scan in          The top keeps 5.3 ps of setup margin, and 15 of the 32 scan
                  inputs of the four walkers reach the walker's first cell
-                 before the 40 ps hold budget (16.3 ps at worst). The latest
-                 of those arrives at 720.1 ps, so no delay split works,
-                 because the top's window spans 718.4 ps against the
-                 walker's 705.2 ps. A register near each walker in every
-                 chain, clocked by ``clk``, would make the scan input a
-                 registered interface like the others, at the cost of one
-                 more bit per chain.
+                 before the 40 ps hold budget (16.3 ps at worst). No delay
+                 split worked while the functional mode timed setup from the
+                 scan inputs (718.4 ps of window against 705.2 ps). That
+                 check is false, because ``scan_en`` is held at 0 in the mode
+                 and no scan flop takes SI, so the top's functional SDC now
+                 sets a setup-only false path from the scan inputs. Setup is
+                 timed in the shift mode at 100 MHz, and the hold check
+                 stays, so the top's hold repair can add the delay.
 ================ ===============================================================
 
 Note that the budgets bound delay only. The walker's sign-off drives every

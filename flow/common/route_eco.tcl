@@ -22,8 +22,10 @@ exec env EXTRACT_DB=$::env(RESULTS_DIR)/5_2_route.odb EXTRACT_SPEF=$spef \
 # route estimate; on extracted parasitics the clock's own 10 ps stands.
 set sram_cells [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
 if {[llength $sram_cells]} {
-  set_clock_uncertainty -hold 10 [get_pins -of_objects $sram_cells \
+  set sram_clocks [get_pins -of_objects $sram_cells \
     -filter "direction == input && (name == clk || name == wclk || name == rclk)"]
+  set_clock_uncertainty -hold 10 $sram_clocks
+  set_clock_uncertainty -setup 30 $sram_clocks
 }
 
 # Nets that the repair makes or changes fall back to the placement estimate
