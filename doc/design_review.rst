@@ -289,8 +289,10 @@ The findings are listed in the following table.
      - Open: on run 87's walker the stage added 190 cells and routed clean
        in the full route, with routing, DRC and LVS passing at sign-off
        (run 95, record 25); the incremental route stopped at DRT-1231
-       again, and the ECO's own cones (run 92, 1.92% of instances) are not
-       yet routed.
+       again, and the ECO's own cones (run 92, 1.92% of instances) did not
+       route: the incremental route stopped at DRT-1231 on a scan enable
+       pin, and the full route in the kept guides stood at 16 violations
+       for three passes and was stopped (run 101, record 26).
    * - R19
      - A generation compare on the S8 request would lengthen the longest
        S8 path.

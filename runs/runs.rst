@@ -117,6 +117,10 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 94  hagfish_stw  sign-off (part)  +6.3      0.0       -12.7     0        0        44,992    7,222
 95  stw_walker   sign-off (part)  -10.5     -12.0     -0.2      n/a      0        48,433    8,997
 96  both         flat timing      -87.2     -305.8    +6.5      n/a      n/a      n/a       n/a
+97  both         flat timing      +498.5    0.0       +0.7      n/a      n/a      n/a       n/a
+98  stw_walker   sign-off (part)  +2.3      0.0       -0.1      n/a      0        48,433    8,997
+99  stw_walker   sign-off         +2.3      0.0       +0.4      n/a      0        48,433    8,997
+101 stw_walker   ECO route        n/a       n/a       n/a       n/a      16       n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -277,7 +281,14 @@ placement on run 87's walker views in every stage, timed by a part of the
 sign-off command (record 25). Run 95 is the walker's route repair on run
 87's detailed route, routed in full inside the kept guides, finished and
 timed by a part of the sign-off command (record 25). Run 96 is the flat
-timing check on runs 94 and 95 with the new walker budgets (record 25).
+timing check on runs 94 and 95 with the new walker budgets (record 25). Run 97 is
+the shift mode of that check again, with every walker register clocked
+(record 26). Run 98 is run 95's walker after threshold voltage swaps with
+the SRAM setup uncertainty restored in the flow, timed by a part of the
+sign-off command, and run 99 the same with its clock sink buffer in SLVT,
+through the whole sign-off command but for the project's own checks
+(record 26). Run 101 is the ECO's detailed route, stopped at 16
+violations; its DRC figure is the router's count (record 26).
 
 2 Records
 =========
@@ -336,6 +347,9 @@ Record                         Decision
 25_repair_and_top_rebuild.rst  Top DRC clean, top rebuilt on consistent views,
                                route repair falls back to a full route in the
                                kept guides, clock sink buffers
+26_walker_slack_top_repair.rst Walker slack closed by the SRAM setup
+                               uncertainty fix; shift clocks in flat timing;
+                               top route repair; ECO route stopped
 ============================== =================================================
 
 3 RTL freeze

@@ -155,8 +155,11 @@ export VT_SETUP_MARGIN       = 5
 # walker's worst register clock at 69.9 ps at the typical corner, where this
 # step reads 74.9 ps at the slow corner (run 87), so the 60 ps limit is about
 # 64 ps here; buffering from 55 ps leaves room for the extraction gap.
+# The buffer delays its register against the balanced tree, so it is SLVT,
+# the fastest: with LVT, the one buffered register missed hold on its scan
+# input by 0.1 ps at sign-off once setup had made it SLVT (run 98).
 export CLOCK_SLEW_SLOW       = 55
-export CLOCK_SINK_BUFFER     = BUFx4_ASAP7_75t_L
+export CLOCK_SINK_BUFFER     = BUFx4_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Finishing
