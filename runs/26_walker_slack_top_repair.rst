@@ -3,20 +3,19 @@
 .. SRAM setup uncertainty, walker slack, shift clocks, top route repair
 .. ==========================================================================
 
-=================================================================
+==================================================================
 Run record 26: walker slack closed, shift clocks, top route repair
-=================================================================
+==================================================================
 
 1 The runs
 ==========
 
-Six runs followed record 25. Run 97 repeats the shift-mode sessions of
+Five runs followed record 25. Run 97 repeats the shift-mode sessions of
 flat timing on runs 94 and 95 with the fix of section 2. Runs 98 and 99
 take run 95's walker through threshold voltage passes only, which move no
 wire, with the constraints corrected in section 3. Run 100 is the top's
-route repair on run 94's detailed route (section 4), run 101 the ECO
-walker's detailed route and finishing (section 5), and run 102 flat
-timing on runs 99 and 100 (section 6). As before, the runs were started by
+route repair on run 94's detailed route (section 4), and run 101 the ECO
+walker's detailed route (section 5). As before, the runs were started by
 hand, each in a folder of its own, with the flow of the commits named
 below and pinned thread counts.
 
@@ -29,6 +28,10 @@ walker sign-off, part        20 min     setup +2.3 ps, hold -0.1 ps at 1 endpoin
 walker sink buffer (run 99)  10 min     1 clock buffer from LVT to SLVT
 walker sign-off, part        10 min     setup +2.3 ps, hold +0.4 ps, clocks pass
 walker sign-off, whole       25 min     27 checks pass; ir and electrical open
+top repair session (run 100) 12 min     154 hold and 55 slew buffers, 1 clock buffer
+top route, incremental       running    6,420 violations after the first pass
+ECO route, incremental (101) 36 min     stopped by DRT-1231 in the third pass
+ECO route, full in guides    160 min    16 violations, stopped in the 16th pass
 ============================ ========== ==========================================
 
 2 Flat timing in the shift mode (run 97)
@@ -135,6 +138,40 @@ slow corner (0.341 ns at ``u_resolve.u_s7_line_entry.q[277]_reg/D``) and
 so they wait for a repair session with a detailed route. The walker's IR
 drop waits for the strap pair of record 24, which needs a rebuild from
 the floorplan.
+
+4 Top route repair (run 100)
+============================
+
+Run 100 is the top's route repair stage (``TOP_ROUTE_REPAIR = 1``) on a
+copy of run 94's detailed route, with run 95's walker views in the
+repair session and run 99's from the route on (one abstract). The
+functional SDC of that copy took the new setup-only false path from the
+scan inputs (commit 2d3f244) by an appended line, since the stage reads
+the constraints that the global route wrote. The repair session ran at 4
+threads on extracted parasitics::
+
+   route_eco: before
+   worst slack max -4.27
+   worst slack min -15.17
+   route_eco: u_registers.u_register_file.u_request_sync.meta_q_reg/CLK clock slew 102.8 ps, buffered
+   [INFO RSZ-0034] Found 629 slew violations.
+   [INFO RSZ-0039] Resized 267 instances.
+   [INFO RSZ-0038] Inserted 55 buffers in 362 nets.
+   [INFO RSZ-0046] Found 225 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 154 hold buffers.
+   route_eco: 503 cells new, moved or resized, 973 nets changed, 737 wires removed
+
+The slack before the repair is the detailed route's, ahead of the
+threshold voltage swaps. The hold repair stopped at -3.7 ps on
+``u_fill_router.fill_data[332]_reg/D``, whose setup leaves it no room. The
+figures after the repair (setup -4.1 ps, hold -37.0 ps at
+``u_walker3/scan_in[4]``) read the changed nets on the placement estimate,
+which is lighter than the spine's extracted nets, so they are not the
+route's. The incremental detailed route then ran at 10 threads: its first
+pass took 20 minutes and left 6,420 violations, and its second pass had
+not ended 15 minutes later, when this record was written. Its finishing
+and sign-off are not in this record.
 
 5 ECO detailed route (run 101)
 ==============================

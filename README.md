@@ -13,19 +13,20 @@ read port. The design is built in the ASAP7 kit for a 1.0 GHz core clock.
 ## Targets and measured results
 
 The targets are the specification's. The walker's figures come from run
-95 (record 25): run 87's walker (record 22, flow of commit cdaca6a) with
-the route repair of commit 16de22b, routed again in full, finished and
-timed by a part of the sign-off command (slack, clocks, electrical, drop,
-routing, DRC, LVS). The top's come from run 94 (record 25), the top rebuilt on run 87's walker views with the flow of commit
-16de22b and timed by a part of the sign-off command (slack, electrical,
-clocks, drop, routing, LVS); run 93 checked DRC on run 90's top, which
-has the same grid. The top's other checks (bench, mutants, coverage and
-the rest) come from one `make signoff` on a clean clone of commit af707ba
-(run 83, record 19). Neither level is signed off. The walker has setup,
-hold, slew and drop open, and its function, equivalence and netlist
-checks were last run on run 87. The top has hold, removal, slew,
-clock slew and the walker's verdict open. The SRAMs have typical-only
-views derated by 10%, so every timing and power figure is an estimate.
+99 (record 26): run 87's walker (record 22) with the route repair of run
+95 (record 25), then threshold voltage swaps with the flow constraints of
+commit 6343e19 and an SLVT clock sink buffer, taken through the whole
+sign-off command. The top's come from run 94 (record 25), the top rebuilt
+on run 87's walker views with the flow of commit 16de22b and timed by a
+part of the sign-off command (slack, electrical, clocks, drop, routing,
+LVS); run 93 checked DRC on run 90's top, which has the same grid. The
+top's other checks (bench, mutants, coverage and the rest) come from one
+`make signoff` on a clean clone of commit af707ba (run 83, record 19).
+These runs were started by hand on the stages of `make`, not by one
+clean `make signoff`. Neither level is signed off. The walker has slew
+and drop open. The top has hold, removal, slew, clock slew and the
+walker's verdict open. The SRAMs have typical-only views derated by 10%,
+so every timing and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,19 +34,19 @@ views derated by 10%, so every timing and power figure is an estimate.
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 31 | bench `+test=missbound` |
-| Setup, both modes, every corner | no negative slack | walker -10.5 ps (2 endpoints, a register behind a clock sink buffer) and -2.2 ps at one output budget, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints | runs 95, 94 and 96 |
-| Hold, removal, both modes | no negative slack | walker -0.2 ps (1 scan input path; -10.5 ps at 49 endpoints in run 87); top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 95 and 94 |
-| Slew, capacitance and fanout | within the kit's limits | walker: 1 pin over the slew limit at the slow corner, 13 at the fast (7 in run 87); top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 95 and 94 |
-| SLVT share of cells | at most 28% | walker 7.3%, top 7.6% (final) | runs 80 and 81 |
+| Setup, both modes, every corner | no negative slack | walker +2.3 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints (runs 94 and 95) | runs 99, 94 and 96 |
+| Hold, removal, both modes | no negative slack | walker +0.4 ps; top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 99 and 94 |
+| Slew, capacitance and fanout | within the kit's limits | walker: 1 pin over the slew limit at the slow corner, 13 at the fast; top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 99 and 94 |
+| SLVT share of cells | at most 28% | walker 6.8% (run 99), top 7.6% (run 81) | runs 99 and 81 |
 | Walker starting utilization | 54% | 54% | run 80 |
 | Plain channels between partitions | at most 12 um | 11.88 um | run 18 |
-| Static IR drop, walker share | at most 0.5% | 0.58% VDD, 0.53% VSS; 0.37% and 0.38% estimated with the strap pair of record 24, not yet built | run 95, record 24 |
+| Static IR drop, walker share | at most 0.5% | 0.58% VDD, 0.53% VSS; 0.37% and 0.38% estimated with the strap pair of record 24, not yet built | run 99, record 24 |
 | Static IR drop, top share | at most 2.5% | 1.43% VDD; with the walker's, 2.01% and 1.92% of 3% (run 90) | runs 90 and 94 |
-| Detailed route, DRC and LVS | no violation | walker: 0 after 25 passes of the full route, routing, DRC and LVS pass (run 95); top: 0 violations after the detailed route, routing and LVS pass (run 94), DRC clean in 368 of 1,840 windows on run 90 (2,051 markers in run 83) | runs 95, 93 and 94 |
-| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 40,630 synthesized, 48,433 routed | run 95 |
+| Detailed route, DRC and LVS | no violation | walker: 0 after 25 passes of the full route, routing, DRC and LVS pass (runs 95 and 99); top: 0 violations after the detailed route, routing and LVS pass (run 94), DRC clean in 368 of 1,840 windows on run 90 (2,051 markers in run 83) | runs 99, 93 and 94 |
+| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 40,630 synthesized, 48,433 routed | run 99 |
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys), 44,992 routed | runs 81 and 94 |
-| Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30 (walker); 29 of 30, and 15 of 20 on the control signals (top) | runs 82 and 83 |
-| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | runs 82 and 83, and CI |
+| Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 20 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | runs 99 and 83 |
+| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | runs 99 and 83, and CI |
 | CI time | 20 minutes | 11 min 8 s on a clean clone of 3d9135d; 14 min 12 s on 3c7da30 beside a detailed route at 6 threads | `.ci/run` |
 
 ## RTL freeze
@@ -75,46 +76,44 @@ modes; `make signoff`, which ran in one piece from a clean checkout at
 both levels in both modes (record 19); the walker's placement, grid,
 DRC, LVS, equivalence, rtl, crossings, structure, macros, power,
 gate-level simulation, mutants, coverage, port register skew and
-constraint checks (run 87); the top's DRC (run 93), routing and LVS (run 94), and its crossings,
+constraint checks, and its slack and clocks (run 99); the top's DRC (run 93), routing and LVS (run 94), and its crossings,
 structure, equivalence, macros, power, gate-level simulation, bench,
 mutants, coverage and constraint checks (run 83) and its static drop (run
 79); and the project's own checks (floorplan and scan targets, supply
 sources, SLVT share, scan shift simulation, four-state reset, flat
 timing), each seen to fail on a bad input, all passing on both final
-databases of record 19 except flat timing; on runs 94 and 95 only flat
-timing has run (run 96, failing). The scan shift simulation also asserts the test control timing
+databases of record 19 except flat timing; on the later runs flat timing
+(run 96, failing), and the scan shift simulation and SLVT share on run 99
+(passing), have run. The scan shift simulation also asserts the test control timing
 that the walker's flow-only multicycle on `scan_en` and `test_mode`
 assumes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Walker timing (run 95): setup -10.5 ps at 2 endpoints behind the clock
-  sink buffer that the route repair added, -2.2 ps at `dispatch_credit`
-  against its new budget, hold -0.2 ps at one scan input path, and 1 pin
-  over the slew limit (13 at the fast corner). The route repair
-  (`WALKER_ROUTE_REPAIR=1`) mended run 87's S7 to S8 hold and clock slew,
-  and its routing, clocks, DRC and LVS pass; its incremental route stops
-  at DRT-1231, so the full route in the kept guides follows, which needs
-  a second repair session that the stage does not yet run (record 25).
-  The stage stays off by default.
-- Walker IR drop 0.58% VDD, 0.53% VSS against its 0.5% share (run 95),
+- Walker slew (run 99): 1 pin over the limit at the slow corner (0.341
+  ns) and 13 at the fast (up to 0.324 ns). A stronger driver needs a
+  repair session with a detailed route. The route repair
+  (`WALKER_ROUTE_REPAIR=1`) falls back to a full route in the kept
+  guides after DRT-1231 and stays off by default (record 25).
+- Walker IR drop 0.58% VDD, 0.53% VSS against its 0.5% share (run 99),
   at the walk state macro; the strap pair of record 24 gives 0.37% and
   0.38% by the project's own analysis and is not yet in a build.
 - Top (run 94): hold -12.7 ps at 11 scan input paths into the walkers,
-  whose functional setup window leaves the repair no room, removal -4.2
-  ps at the core reset synchronizer, 23 pins over the slew limit and one
-  synchronizer clock pin at 98.6 ps against 60 ps. The top's route repair
-  stage (`TOP_ROUTE_REPAIR=1`) is written for the slew and clock pins
-  but was not run.
+  removal -4.2 ps at the core reset synchronizer, 23 pins over the slew
+  limit and one synchronizer clock pin at 98.6 ps against 60 ps. The
+  functional mode's setup check from the scan inputs, which left the hold
+  repair no room, is now a setup-only false path with its proof in the
+  SDC. The top's route repair stage (`TOP_ROUTE_REPAIR=1`) buffered the
+  clock pin and added 154 hold and 55 slew buffers on run 94 (run 100,
+  record 26); its detailed route had not ended at this commit.
 - The top's `levels` check stays open while the walker is open.
 - Flat timing across both levels (run 96, on runs 94 and 95): setup
   -87.2 ps at 19 endpoints in the functional mode, hold met. The walker
   port budgets were derived again from run 91
   ([doc/integration.rst](doc/integration.rst) section 3.2): 8 late and
   3,373 early budget figures are missed, and boundary skew, now measured
-  between registers only, reaches -64.2 ps against 60 ps. In the shift
-  mode most walker registers get no clock edge in the flat session (also
-  in run 91), not traced.
+  between registers only, reaches -64.2 ps against 60 ps. The shift
+  sessions now clock every walker register (run 97, record 26).
 - The RVT XOR and XNOR cells lose a fast-corner arc in the flow's
   two-corner timing (STA-1111), so the flow can read their hold up to 5.8
   ps better than sign-off (record 21 section 8); they stay until the next
@@ -123,9 +122,12 @@ Open, each listed in `signoff/pending` with its figure:
 - The late ECO (generation compare): its stage (`flow/eco.mk`) copies the
   new cones into run 87's routed walker, changing 1.92% of its instances,
   and proves the whole walker equal to the patched synthesis (record 23).
-  Its detailed route, finish, sign-off at both levels
-  (`signoff/stw_walker_eco.toml`, `signoff/hagfish_stw_eco.toml`), flat
-  timing and hand-off views have not been run.
+  Its detailed route did not converge: the incremental route stopped at
+  DRT-1231 and the full route in the kept guides stood at 16 violations
+  for three passes and was stopped (run 101, record 26). Its finish,
+  sign-off at both levels (`signoff/stw_walker_eco.toml`,
+  `signoff/hagfish_stw_eco.toml`), flat timing and hand-off views have
+  not been run.
 
 ## Layout of the repository
 
