@@ -29,7 +29,8 @@ walker sink buffer (run 99)  10 min     1 clock buffer from LVT to SLVT
 walker sign-off, part        10 min     setup +2.3 ps, hold +0.4 ps, clocks pass
 walker sign-off, whole       25 min     27 checks pass; ir and electrical open
 top repair session (run 100) 12 min     154 hold and 55 slew buffers, 1 clock buffer
-top route, incremental       running    6,420 violations after the first pass
+top route, incremental       58 min     stopped by DRT-1231 in the third pass
+top route, full in guides    running    not ended at this record
 ECO route, incremental (101) 36 min     stopped by DRT-1231 in the third pass
 ECO route, full in guides    160 min    16 violations, stopped in the 16th pass
 ============================ ========== ==========================================
@@ -168,10 +169,21 @@ threshold voltage swaps. The hold repair stopped at -3.7 ps on
 figures after the repair (setup -4.1 ps, hold -37.0 ps at
 ``u_walker3/scan_in[4]``) read the changed nets on the placement estimate,
 which is lighter than the spine's extracted nets, so they are not the
-route's. The incremental detailed route then ran at 10 threads: its first
-pass took 20 minutes and left 6,420 violations, and its second pass had
-not ended 15 minutes later, when this record was written. Its finishing
-and sign-off are not in this record.
+route's. The incremental detailed route then ran at 10 threads. Its first
+pass took 20 minutes and left 6,420 violations, and its third pass
+stopped on a scan enable pin::
+
+   [ERROR DRT-1231] Pin u_match_definer.port_header_q\[209\]_reg/SE does not have access point
+   route_eco_route: wires of net22166 removed for u_match_definer.port_header_q\[209\]_reg/SE
+   route_eco_route: wires of all 45541 signal nets removed, guides kept
+
+The full route in the kept guides started at 17:35 and had not ended when
+this record was written, so the top's finishing and sign-off are not in
+it. Every incremental route of the stage so far has stopped at DRT-1231
+on the SE pin of a scan flop (runs 95, 100 and 101), on the walker and
+at the top, with or without new cells next to it. The SE pins all sit on
+the one ``scan_en`` net, so the next try should read the pin access of
+the SDFHx1 SE pin beside kept wires before it is routed again.
 
 5 ECO detailed route (run 101)
 ==============================

@@ -105,7 +105,8 @@ Open, each listed in `signoff/pending` with its figure:
   repair no room, is now a setup-only false path with its proof in the
   SDC. The top's route repair stage (`TOP_ROUTE_REPAIR=1`) buffered the
   clock pin and added 154 hold and 55 slew buffers on run 94 (run 100,
-  record 26); its detailed route had not ended at this commit.
+  record 26); its incremental route stopped at DRT-1231 on a scan enable
+  pin, and the full route that follows had not ended at this commit.
 - The top's `levels` check stays open while the walker is open.
 - Flat timing across both levels (run 96, on runs 94 and 95): setup
   -87.2 ps at 19 endpoints in the functional mode, hold met. The walker
