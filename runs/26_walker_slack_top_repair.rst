@@ -10,12 +10,13 @@ Run record 26: walker slack closed, shift clocks, top route repair
 1 The runs
 ==========
 
-Five runs followed record 25. Run 97 repeats the shift-mode sessions of
+Six runs followed record 25. Run 97 repeats the shift-mode sessions of
 flat timing on runs 94 and 95 with the fix of section 2. Runs 98 and 99
 take run 95's walker through threshold voltage passes only, which move no
 wire, with the constraints corrected in section 3. Run 100 is the top's
-route repair on run 94's detailed route (section 4), and run 101 the ECO
-walker's detailed route (section 5). As before, the runs were started by
+route repair on run 94's detailed route (section 4), run 101 the ECO
+walker's detailed route (section 5), and run 102 flat timing on runs 94
+and 99 (section 6). As before, the runs were started by
 hand, each in a folder of its own, with the flow of the commits named
 below and pinned thread counts.
 
@@ -30,7 +31,7 @@ walker sign-off, part        10 min     setup +2.3 ps, hold +0.4 ps, clocks pass
 walker sign-off, whole       25 min     27 checks pass; ir and electrical open
 top repair session (run 100) 12 min     154 hold and 55 slew buffers, 1 clock buffer
 top route, incremental       58 min     stopped by DRT-1231 in the third pass
-top route, full in guides    running    not ended at this record
+top route, full in guides    80 min     0 violations; open nets, database lost
 ECO route, incremental (101) 36 min     stopped by DRT-1231 in the third pass
 ECO route, full in guides    160 min    16 violations, stopped in the 16th pass
 ============================ ========== ==========================================
@@ -177,13 +178,31 @@ stopped on a scan enable pin::
    route_eco_route: wires of net22166 removed for u_match_definer.port_header_q\[209\]_reg/SE
    route_eco_route: wires of all 45541 signal nets removed, guides kept
 
-The full route in the kept guides started at 17:35 and had not ended when
-this record was written, so the top's finishing and sign-off are not in
-it. Every incremental route of the stage so far has stopped at DRT-1231
-on the SE pin of a scan flop (runs 95, 100 and 101), on the walker and
-at the top, with or without new cells next to it. The SE pins all sit on
-the one ``scan_en`` net, so the next try should read the pin access of
-the SDFHx1 SE pin beside kept wires before it is routed again.
+The full route in the kept guides ran for 80 minutes at 10 threads (37.3
+GB at its peak) and ended with no violation, but the stage's last check
+found nets without wires, and the session stopped before it wrote the
+database::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0001] Found 0 pin violations.
+   Error: route_eco_route.tcl, 99 route_eco_route: the design has unrouted nets
+
+The open nets were not listed, and the routed database was lost. Run 94's
+own detailed route passed the same check in the platform's script, so the
+open nets come from the repair, most likely a net that the repair made
+and that got no guide. ``route_eco_route.tcl`` now lists the open nets
+(``design_is_routed -verbose``) and writes the routed database apart
+before it stops. A new top route would have needed two more hours, which
+this session did not have, so the top's figures stay run 94's.
+
+Every incremental route of the stage so far has stopped at DRT-1231 on
+the SE pin of a scan flop (runs 95, 100 and 101), on the walker and at
+the top, with or without new cells next to it. The SE pin of SDFHx1 is
+one M2 shape on the track next to the cell's lower rail (y from 0.036 to
+0.054 um), so it has few access points, and kept wires of neighbouring
+nets can take all of them. The router's pin access on those pins was not
+read.
 
 5 ECO detailed route (run 101)
 ==============================
@@ -212,3 +231,23 @@ end. The next try should write the router's report on a stop (or cap the
 passes), read where the 16 lie, and give the ECO's cells placement padding
 where they crowd a pin. The ECO's finishing, its sign-off at both levels,
 flat timing and hand-off views were not run.
+
+6 Flat timing on runs 94 and 99 (run 102)
+=========================================
+
+Flat timing ran on run 94's top and run 99's walker in both modes and
+corners (4 sessions, 12 threads, about 5 minutes). The walker's changes
+since run 95 are threshold voltage swaps and one clock buffer, so the
+figures are those of runs 96 and 97::
+
+   func slow: setup  WNS     -87.2 ps   TNS       -276.0 ps       19 violating endpoints
+   func fast: hold   WNS       0.7 ps   TNS          0.0 ps        0 violating endpoints
+   shift fast: hold  WNS       0.7 ps   TNS          0.0 ps        0 violating endpoints
+   FLAT TIMING FAIL
+
+Hold is met in both modes at both corners. The 19 setup misses are the
+top's paths of record 25. Of the walker port budgets, 10 late figures are
+missed (``config_index[0]`` at 672.1 ps against 660 ps, ``dispatch_valid``
+at 500.4 ps against 480 ps) and the early figures of 3,415 ports, and
+boundary skew between registers reaches -72.1 ps against 60 ps. These
+are the top's side, which run 100 was to repair, and they stay open.

@@ -120,7 +120,9 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 97  both         flat timing      +498.5    0.0       +0.7      n/a      n/a      n/a       n/a
 98  stw_walker   sign-off (part)  +2.3      0.0       -0.1      n/a      0        48,433    8,997
 99  stw_walker   sign-off         +2.3      0.0       +0.4      n/a      0        48,433    8,997
+100 hagfish_stw  route repair     n/a       n/a       n/a       n/a      0        n/a       n/a
 101 stw_walker   ECO route        n/a       n/a       n/a       n/a      16       n/a       n/a
+102 both         flat timing      -87.2     -276.0    +0.7      n/a      n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -287,8 +289,11 @@ the shift mode of that check again, with every walker register clocked
 the SRAM setup uncertainty restored in the flow, timed by a part of the
 sign-off command, and run 99 the same with its clock sink buffer in SLVT,
 through the whole sign-off command but for the project's own checks
-(record 26). Run 101 is the ECO's detailed route, stopped at 16
-violations; its DRC figure is the router's count (record 26).
+(record 26). Run 100 is the top's route repair on run 94, whose full route
+ended with no violation but open nets and was not saved (record 26). Run
+101 is the ECO's detailed route, stopped at 16 violations; its DRC
+figure is the router's count (record 26). Run 102 is the flat timing
+check on runs 94 and 99 (record 26).
 
 2 Records
 =========

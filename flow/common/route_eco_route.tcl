@@ -94,8 +94,10 @@ if {[repair_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/route_eco_antennas.log
 
-if {![design_is_routed]} {
-  error "route_eco_route: the design has unrouted nets"
+# The routed database is kept apart for reading when nets are left open
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrouted.odb
+  error "route_eco_route: the design has unrouted nets, listed above"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

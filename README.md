@@ -34,7 +34,7 @@ so every timing and power figure is an estimate.
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 31 | bench `+test=missbound` |
-| Setup, both modes, every corner | no negative slack | walker +2.3 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints (runs 94 and 95) | runs 99, 94 and 96 |
+| Setup, both modes, every corner | no negative slack | walker +2.3 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints on the top's side (runs 94 and 99) | runs 99, 94 and 102 |
 | Hold, removal, both modes | no negative slack | walker +0.4 ps; top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 99 and 94 |
 | Slew, capacitance and fanout | within the kit's limits | walker: 1 pin over the slew limit at the slow corner, 13 at the fast; top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 99 and 94 |
 | SLVT share of cells | at most 28% | walker 6.8% (run 99), top 7.6% (run 81) | runs 99 and 81 |
@@ -83,7 +83,7 @@ mutants, coverage and constraint checks (run 83) and its static drop (run
 sources, SLVT share, scan shift simulation, four-state reset, flat
 timing), each seen to fail on a bad input, all passing on both final
 databases of record 19 except flat timing; on the later runs flat timing
-(run 96, failing), and the scan shift simulation and SLVT share on run 99
+(run 102, failing), and the scan shift simulation and SLVT share on run 99
 (passing), have run. The scan shift simulation also asserts the test control timing
 that the walker's flow-only multicycle on `scan_en` and `test_mode`
 assumes.
@@ -106,15 +106,16 @@ Open, each listed in `signoff/pending` with its figure:
   SDC. The top's route repair stage (`TOP_ROUTE_REPAIR=1`) buffered the
   clock pin and added 154 hold and 55 slew buffers on run 94 (run 100,
   record 26); its incremental route stopped at DRT-1231 on a scan enable
-  pin, and the full route that follows had not ended at this commit.
+  pin, and the full route that followed ended with no violation but with
+  open nets, so the database was not saved.
 - The top's `levels` check stays open while the walker is open.
-- Flat timing across both levels (run 96, on runs 94 and 95): setup
-  -87.2 ps at 19 endpoints in the functional mode, hold met. The walker
-  port budgets were derived again from run 91
-  ([doc/integration.rst](doc/integration.rst) section 3.2): 8 late and
-  3,373 early budget figures are missed, and boundary skew, now measured
-  between registers only, reaches -64.2 ps against 60 ps. The shift
-  sessions now clock every walker register (run 97, record 26).
+- Flat timing across both levels (run 102, on runs 94 and 99): setup
+  -87.2 ps at 19 endpoints on the top's side in the functional mode, hold
+  met in both modes. Under the walker port budgets of
+  [doc/integration.rst](doc/integration.rst) section 3.2, 10 late and
+  3,415 early figures are missed, and boundary skew between registers
+  reaches -72.1 ps against 60 ps. The shift sessions now clock every
+  walker register (run 97, record 26).
 - The RVT XOR and XNOR cells lose a fast-corner arc in the flow's
   two-corner timing (STA-1111), so the flow can read their hold up to 5.8
   ps better than sign-off (record 21 section 8); they stay until the next
