@@ -251,3 +251,12 @@ missed (``config_index[0]`` at 672.1 ps against 660 ps, ``dispatch_valid``
 at 500.4 ps against 480 ps) and the early figures of 3,415 ports, and
 boundary skew between registers reaches -72.1 ps against 60 ps. These
 are the top's side, which run 100 was to repair, and they stay open.
+
+7 Layout picture
+================
+
+The README's picture is run 94's routed top, written by ``make
+top-image-routed`` (``flow/common/layout_image.tcl``) on run 94's final
+database and scaled to 1,200 pixels with ImageMagick
+(``convert -resize 1200x -colors 128``) into
+``images/hagfish_stw_routed_run94.png``.

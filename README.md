@@ -8,7 +8,7 @@ of 64-byte entries in host memory. Each of the four walker partitions
 walks in flight and caches 256 entries, and host reads leave on an AXI4
 read port. The design is built in the ASAP7 kit for a 1.0 GHz core clock.
 
-![Routed top level (run 77): the four walkers in mirrored pairs at the ends, the top's logic in the centre column, buses on M6 along the spine](runs/images/hagfish_stw_routed.png)
+![Routed top level (run 94): the four walkers in mirrored pairs at the ends, the top's logic in the centre column, buses on M6 along the spine](runs/images/hagfish_stw_routed_run94.png)
 
 ## Targets and measured results
 
