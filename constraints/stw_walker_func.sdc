@@ -113,6 +113,17 @@ set_input_delay  {*}$outside -min  40 $scan_inputs
 set_output_delay {*}$outside -max [expr {680 + $output_offset}] [get_ports scan_out*]
 set_output_delay {*}$outside -min [expr { 30 - $output_offset}] [get_ports scan_out*]
 
+# A scan input reaches only a chain's first SI pin (scan_stitch.tcl joins
+# nothing else to it) and every SE is on scan_en (scan_swap.tcl), so a scan
+# input is captured only in scan shift, at 100 MHz, where the shift mode
+# checks its setup. Its setup check at the core clock is false here. The
+# flow's hold repair needs that room: a hold buffer costs up to 80 ps at the
+# slow corner, and the chains' first flops, clocked 66 ps after the mean,
+# were left at -14.7 ps of hold with 96.5 ps of setup in the first build
+# with the walk state strap pair. The hold check stays, since it is the
+# shift mode's check on the same edge.
+set_false_path -setup -from [get_ports scan_in*]
+
 # Flow only: the test controls are left free above, but they change only
 # between the shift and the capture of a scan test, which runs at 100 MHz.
 # Their setup to the scan flops and clock gates is therefore given the ten

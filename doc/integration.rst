@@ -216,7 +216,10 @@ Scan in          The top keeps 5.3 ps of setup margin, and 15 of the 32 scan
                  and no scan flop takes SI, so the top's functional SDC now
                  sets a setup-only false path from the scan inputs. Setup is
                  timed in the shift mode at 100 MHz, and the hold check
-                 stays, so the top's hold repair can add the delay.
+                 stays, so the top's hold repair can add the delay. The
+                 walker's SDC sets the same setup-only false path from its
+                 own scan inputs, because its flow left the chains' first
+                 flops at -14.7 ps of hold with no room for a hold buffer.
 ================ ===============================================================
 
 Note that the budgets bound delay only. The walker's sign-off drives every

@@ -1016,18 +1016,18 @@ the outer logic, each in one cycle with repeaters.
 14.7 Static IR drop
 -------------------
 
-The static drop must stay within 3% on each rail, which is 18.9 mV at 0.63
-V. The drops of the two levels add, so the limit is shared as the following
-table shows.
+The static drop must stay within 3% on each rail. The static analysis
+takes the nominal supply of 0.7 V, so 3% is 21 mV. The drops of the two
+levels add, so the limit is shared as the following table shows.
 
 =========== ===== =========== =============================================
 Level       Share Drop        Path
 =========== ===== =========== =============================================
-Walker      0.5%  3.15 mV     From the walker M5 straps to its cells and
+Walker      0.5%  3.5 mV      From the walker M5 straps to its cells and
                               macros
-Top         2.5%  15.75 mV    From the bumps through the M8 and M9 mesh to
+Top         2.5%  17.5 mV     From the bumps through the M8 and M9 mesh to
                               the walkers' M5 straps
-Total       3.0%  18.9 mV
+Total       3.0%  21.0 mV
 =========== ===== =========== =============================================
 
 The top takes the larger share because its mesh carries the current of the
