@@ -123,6 +123,12 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 100 hagfish_stw  route repair     n/a       n/a       n/a       n/a      0        n/a       n/a
 101 stw_walker   ECO route        n/a       n/a       n/a       n/a      16       n/a       n/a
 102 both         flat timing      -87.2     -276.0    +0.7      n/a      n/a      n/a       n/a
+103 stw_walker   global route     -55.7     -686.3    -14.7     0        n/a      n/a       n/a
+104 stw_walker   global route     -24.5     -201.3    +6.1      0        n/a      n/a       n/a
+105 stw_walker   global route     -3.5      -3.5      +6.0      0        n/a      n/a       n/a
+106 stw_walker   global route     +4.2      0.0       +3.0      0        n/a      n/a       n/a
+107 stw_walker   global route     +6.6      0.0       +3.9      0        n/a      n/a       n/a
+108 stw_walker   sign-off         +5.6      0.0       -1.5      n/a      0        47,363    8,885
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -293,7 +299,11 @@ through the whole sign-off command but for the project's own checks
 ended with no violation but open nets and was not saved (record 26). Run
 101 is the ECO's detailed route, stopped at 16 violations; its DRC
 figure is the router's count (record 26). Run 102 is the flat timing
-check on runs 94 and 99 (record 26).
+check on runs 94 and 99 (record 26). Runs 103 to 107 are the walker built
+again from synthesis on a new machine, judged at global route, where the
+WNS and hold are the step's own after its repair (record 27). Run 108 is
+run 107 taken to GDS by ``make walker-final`` and through the whole
+sign-off command (record 27).
 
 2 Records
 =========
@@ -355,6 +365,8 @@ Record                         Decision
 26_walker_slack_top_repair.rst Walker slack closed by the SRAM setup
                                uncertainty fix; shift clocks in flat timing;
                                top route repair; ECO route stopped
+27_clean_rebuild_sram_taps.rst Walker built again from synthesis: scan input
+                               hold, SRAM clock taps ahead of their captures
 ============================== =================================================
 
 3 RTL freeze

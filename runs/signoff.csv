@@ -27,15 +27,15 @@ stw_walker,bench_hit_step_cycles,9
 stw_walker,bench_lookups_per_kcycle,1000
 stw_walker,bench_steady_end_ns,10268
 stw_walker,bench_steady_start_ns,8268
-stw_walker,cell_area_um2,8925.12
+stw_walker,cell_area_um2,8885.43
 stw_walker,core_area_um2,29549.8
 stw_walker,die_area_um2,29965.9
-stw_walker,excepted_endpoints,0
-stw_walker,exceptions,2
-stw_walker,hold_slack_ns,-0.012473
+stw_walker,excepted_endpoints,8
+stw_walker,exceptions,3
+stw_walker,hold_slack_ns,-0.001466
 stw_walker,period_ns,1
-stw_walker,power_mw,87.1651
-stw_walker,setup_slack_ns,-0.015484
-stw_walker,synth_cells,40898
-stw_walker,timed_endpoints,57912
-stw_walker,wire_length_um,432875
+stw_walker,power_mw,87.4121
+stw_walker,setup_slack_ns,0.005636
+stw_walker,synth_cells,40630
+stw_walker,timed_endpoints,57902
+stw_walker,wire_length_um,438622
