@@ -292,7 +292,11 @@ The findings are listed in the following table.
        again, and the ECO's own cones (run 92, 1.92% of instances) did not
        route: the incremental route stopped at DRT-1231 on a scan enable
        pin, and the full route in the kept guides stood at 16 violations
-       for three passes and was stopped (run 101, record 26).
+       for three passes and was stopped (run 101, record 26). A detailed
+       route of run 108's routed walker in a session of its own, with
+       nothing changed, also stopped at DRT-1231 on an SE pin (run 110,
+       record 27), so the stop comes from the router reading a finished
+       route in a new session, not from the added cells.
    * - R19
      - A generation compare on the S8 request would lengthen the longest
        S8 path.

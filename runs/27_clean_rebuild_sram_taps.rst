@@ -176,3 +176,75 @@ slew misses are seven pins at the slow corner (0.350 ns at ``_60274_/A``,
 0.343 ns at a corridor repeater's input). Each of the three needs cells
 added on the routed database, which is the route repair stage whose
 incremental route has stopped at DRT-1231 in every attempt so far.
+
+5 Top at global route (run 109)
+===============================
+
+The top was built again from synthesis on run 108's views (the placed
+walker's for synthesis and placement, the routed walker's from the tree
+on) with ``make top-grt TOP_CORES=10``, and with two changes to its flow:
+
+- ``flow/hagfish_stw/post_cts.tcl`` buffers every register clock pin more
+  than 50 um from its clock driver beside the register. Run 94 left the
+  first APB request synchronizer stage 127 um from its leaf (98.6 ps of
+  clock slew at the typical corner), and the route repair, which buffered
+  it in run 100, does not run at the top. Six pins were buffered, that
+  stage among them at 71.9 um.
+- ``SLEW_MARGIN`` is 40 instead of 20, because run 94 still had 23 pins
+  over the slew limit on nets that extraction read up to 55% heavier than
+  the global route's estimate.
+
+The step ended far from closure, so the top was not routed::
+
+   worst slack max -30.72
+   worst slack min -17.87
+   tns max -2646.69
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+
+The hold repair inserted and took back several hundred buffers. It keeps
+a buffer only when the design's worst setup slack does not get worse,
+and that slack was already negative. The worst setup and hold endpoints
+are the same kind of register, ``u_fill_router.fill_data`` behind the AXI
+read inputs: setup -26.8 ps at ``fill_data[40]`` from ``axi_rvalid`` and
+hold -17.9 ps at ``fill_data[342]`` from ``axi_rdata[342]``. The port
+delays count from a reference register's clock, at 781.0 ps (late) at the
+slow corner and 403.9 ps (early) at the fast one, while the capture
+registers take their clock early for setup and late for hold. The top's
+clock reaches its registers between 735.5 and 874.3 ps at the slow corner
+(378.6 to 476.3 ps at the fast), because the post-tree step delays the
+whole tree by about 400 ps to meet the walkers' register mean (747 ps),
+and the 5% derates act on all of it with no reconvergence credit for the
+reference. The AXI window of 500 ps late and -32 ps early is then too
+narrow at both ends. The third group is the result FIFO's entry gates,
+whose enables come from the core reset synchronizer through a fan-out
+tree (-30.7 ps at a gating check).
+
+The fix belongs to the top's tree and its port reference: less insertion
+at the top, or the reference register taken from the registers that
+capture the AXI inputs. Neither was tried.
+
+6 Detailed route of an unchanged walker (run 110)
+=================================================
+
+Every route repair so far stopped at DRT-1231 on a scan flop's SE pin, and
+clearing the named pin's net only moved the stop to the next pin. Run
+110 asked whether the edits cause it. The route step of the repair
+(``route_eco_route.tcl``) was run in a session of its own, at 3 threads,
+on run 108's ``drt.odb`` exactly as the stock detailed route wrote it,
+with no cell, net or wire changed. The pin access step found the same
+528 unique instance patterns and 28,293 groups as the first route, and
+the router stopped after 37 min in its first pass::
+
+   [ERROR DRT-1231] Pin u_resolve.u_s8_action.q\[101\]_reg/SE does not have access point
+
+The stop therefore comes from the router reading a finished route in a
+new session, not from the repair's cells. In the router's source (the
+detailed router's net initialization, read for this record), DRT-1231 is
+raised when a wire of a net ends on a pin shape inside a routing window
+while every access point of that pin lies outside the window. A route repair in a session of
+its own cannot avoid it by clearing single nets, which is what runs 95,
+100 and 101 saw. Two ways remain: the repair and its route in the
+session of the first detailed route, as the stock flow does for its
+antenna repair, or every net routed again in the kept guides, which costs
+a full route.

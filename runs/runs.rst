@@ -129,6 +129,8 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 106 stw_walker   global route     +4.2      0.0       +3.0      0        n/a      n/a       n/a
 107 stw_walker   global route     +6.6      0.0       +3.9      0        n/a      n/a       n/a
 108 stw_walker   sign-off         +5.6      0.0       -1.5      n/a      0        47,363    8,885
+109 hagfish_stw  global route     -30.7     -2,646.7  -17.9     0        n/a      n/a       n/a
+110 stw_walker   route, no change n/a       n/a       n/a       n/a      n/a      47,363    8,885
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -303,7 +305,10 @@ check on runs 94 and 99 (record 26). Runs 103 to 107 are the walker built
 again from synthesis on a new machine, judged at global route, where the
 WNS and hold are the step's own after its repair (record 27). Run 108 is
 run 107 taken to GDS by ``make walker-final`` and through the whole
-sign-off command (record 27).
+sign-off command (record 27). Run 109 is the top built again from
+synthesis on run 108's views, stopped at global route, and run 110 a
+detailed route of run 108's routed walker with nothing changed, which
+stopped at DRT-1231 (record 27).
 
 2 Records
 =========

@@ -120,8 +120,10 @@ export HOLD_SLACK_MARGIN      = 6
 
 # The spine's repeater nets (about 220 um, a BUFx2 driving both walkers of
 # a pair) came out of the detailed route up to 17% over the slew limit
-# that repair had met on the global route's estimate (0.375 against 0.32 ns)
-export SLEW_MARGIN            = 20
+# that repair had met on the global route's estimate (0.375 against 0.32 ns).
+# With a 20% margin 23 pins were still over it in run 94, on nets that
+# extraction read up to 55% heavier than the estimate, so the margin is 40%.
+export SLEW_MARGIN            = 40
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -196,4 +196,44 @@ foreach pin $::walker_clock_pins {
 puts [format "post_cts: fast corner top register mean %.1f ps, walker registers %.1f ps" \
   [register_mean min] [expr {[walker_pin_mean min] + $walker_fast_delay}]]
 
+# ----------------------------------------------------------------------------
+# Far clock sinks
+# ----------------------------------------------------------------------------
+# A register that the tree builder joined to a distant leaf gets a clock
+# buffer beside it. The first APB request synchronizer stage sat 127 um
+# from its leaf with 98.6 ps of clock slew at the typical corner (run 94),
+# and the route repair, which buffered it, does not run at the top.
+set far_distance 50
+set far_sinks 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+  if {$distance <= $far_distance} {
+    continue
+  }
+  set name clock_sink_buffer_$far_sinks
+  puts [format "post_cts: %s %.1f um from its clock driver, buffered" [get_full_name $pin] $distance]
+  insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins $pin \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name $name -net_name ${name}_net
+  [$iterm getNet] setSigType CLOCK
+  incr far_sinks
+}
+puts "post_cts: $far_sinks far clock sinks buffered"
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -13,20 +13,21 @@ read port. The design is built in the ASAP7 kit for a 1.0 GHz core clock.
 ## Targets and measured results
 
 The targets are the specification's. The walker's figures come from run
-99 (record 26): run 87's walker (record 22) with the route repair of run
-95 (record 25), then threshold voltage swaps with the flow constraints of
-commit 6343e19 and an SLVT clock sink buffer, taken through the whole
-sign-off command. The top's come from run 94 (record 25), the top rebuilt
-on run 87's walker views with the flow of commit 16de22b and timed by a
-part of the sign-off command (slack, electrical, clocks, drop, routing,
-LVS); run 93 checked DRC on run 90's top, which has the same grid. The
-top's other checks (bench, mutants, coverage and the rest) come from one
-`make signoff` on a clean clone of commit af707ba (run 83, record 19).
-These runs were started by hand on the stages of `make`, not by one
-clean `make signoff`. Neither level is signed off. The walker has slew
-and drop open. The top has hold, removal, slew, clock slew and the
-walker's verdict open. The SRAMs have typical-only views derated by 10%,
-so every timing and power figure is an estimate.
+108 (record 27): the walker built from synthesis by `make walker-final`
+with the flow of commit 9c6c66a and taken through the whole sign-off
+command. The top's come from run 94 (record 25), the top rebuilt on run
+87's walker views with the flow of commit 16de22b and timed by a part of
+the sign-off command (slack, electrical, clocks, drop, routing, LVS); run
+93 checked DRC on run 90's top, which has the same grid. The top's other
+checks (bench, mutants, coverage and the rest) come from one `make
+signoff` on a clean clone of commit af707ba (run 83, record 19). The top
+built again on run 108's walker (run 109) stopped at global route with
+setup -30.7 ps and hold -17.9 ps and was not routed. These runs were
+started by hand on the stages of `make`, not by one clean `make signoff`.
+Neither level is signed off. The walker has hold (-1.5 ps), slew and
+drop open. The top has hold, removal, slew, clock slew and the walker's
+verdict open. The SRAMs have typical-only views derated by 10%, so every
+timing and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,19 +35,19 @@ so every timing and power figure is an estimate.
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 31 | bench `+test=missbound` |
-| Setup, both modes, every corner | no negative slack | walker +2.3 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints on the top's side (runs 94 and 99) | runs 99, 94 and 102 |
-| Hold, removal, both modes | no negative slack | walker +0.4 ps; top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 99 and 94 |
-| Slew, capacitance and fanout | within the kit's limits | walker: 1 pin over the slew limit at the slow corner, 13 at the fast; top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 99 and 94 |
-| SLVT share of cells | at most 28% | walker 6.8% (run 99), top 7.6% (run 81) | runs 99 and 81 |
+| Setup, both modes, every corner | no negative slack | walker +5.6 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints on the top's side (runs 94 and 99) | runs 108, 94 and 102 |
+| Hold, removal, both modes | no negative slack | walker -1.5 ps (2 endpoints, a scan path in an MSHR line buffer); top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 108 and 94 |
+| Slew, capacitance and fanout | within the kit's limits | walker: 7 pins over the slew limit at the slow corner, none at the typical and fast; top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 108 and 94 |
+| SLVT share of cells | at most 28% | walker 6.6% (run 108), top 7.6% (run 81) | runs 108 and 81 |
 | Walker starting utilization | 54% | 54% | run 80 |
 | Plain channels between partitions | at most 12 um | 11.88 um | run 18 |
-| Static IR drop, walker share | at most 0.5% | 0.58% VDD, 0.53% VSS; 0.37% and 0.38% estimated with the strap pair of record 24, not yet built | run 99, record 24 |
+| Static IR drop, walker share | at most 0.5% | 0.596% VDD at an SRAM clock buffer, 0.341% VSS, with the strap pair of record 24 built (0.58% and 0.53% at the walk state macro in run 99) | run 108 |
 | Static IR drop, top share | at most 2.5% | 1.43% VDD; with the walker's, 2.01% and 1.92% of 3% (run 90) | runs 90 and 94 |
-| Detailed route, DRC and LVS | no violation | walker: 0 after 25 passes of the full route, routing, DRC and LVS pass (runs 95 and 99); top: 0 violations after the detailed route, routing and LVS pass (run 94), DRC clean in 368 of 1,840 windows on run 90 (2,051 markers in run 83) | runs 99, 93 and 94 |
-| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 40,630 synthesized, 48,433 routed | run 99 |
+| Detailed route, DRC and LVS | no violation | walker: 0 after 7 passes, routing, DRC and LVS pass (run 108); top: 0 violations after the detailed route, routing and LVS pass (run 94), DRC clean in 368 of 1,840 windows on run 90 (2,051 markers in run 83) | runs 108, 93 and 94 |
+| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 40,630 synthesized, 47,363 placed | run 108 |
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys), 44,992 routed | runs 81 and 94 |
-| Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 20 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | runs 99 and 83 |
-| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | runs 99 and 83, and CI |
+| Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 20 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | runs 108 and 83 |
+| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | runs 108 and 83, and CI |
 | CI time | 20 minutes | about 12 min on a clean clone of d855c86 with an empty HOME; about 18 min on fe7db34 beside a detailed route at 10 threads | `.ci/run` |
 
 ## RTL freeze
@@ -76,28 +77,39 @@ modes; `make signoff`, which ran in one piece from a clean checkout at
 both levels in both modes (record 19); the walker's placement, grid,
 DRC, LVS, equivalence, rtl, crossings, structure, macros, power,
 gate-level simulation, mutants, coverage, port register skew and
-constraint checks, and its slack and clocks (run 99); the top's DRC (run 93), routing and LVS (run 94), and its crossings,
+constraint checks, and its clocks (run 108); the top's DRC (run 93), routing and LVS (run 94), and its crossings,
 structure, equivalence, macros, power, gate-level simulation, bench,
 mutants, coverage and constraint checks (run 83) and its static drop (run
 79); and the project's own checks (floorplan and scan targets, supply
 sources, SLVT share, scan shift simulation, four-state reset, flat
 timing), each seen to fail on a bad input, all passing on both final
 databases of record 19 except flat timing; on the later runs flat timing
-(run 102, failing), and the scan shift simulation and SLVT share on run 99
-(passing), have run. The scan shift simulation also asserts the test control timing
+(run 102, failing), the scan shift simulation on run 99 and the SLVT share
+on run 108 (passing), have run. The scan shift simulation also asserts the test control timing
 that the walker's flow-only multicycle on `scan_en` and `test_mode`
 assumes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Walker slew (run 99): 1 pin over the limit at the slow corner (0.341
-  ns) and 13 at the fast (up to 0.324 ns). A stronger driver needs a
-  repair session with a detailed route. The route repair
-  (`WALKER_ROUTE_REPAIR=1`) falls back to a full route in the kept
-  guides after DRT-1231 and stays off by default (record 25).
-- Walker IR drop 0.58% VDD, 0.53% VSS against its 0.5% share (run 99),
-  at the walk state macro; the strap pair of record 24 gives 0.37% and
-  0.38% by the project's own analysis and is not yet in a build.
+- Walker hold (run 108): -1.5 ps at 2 endpoints, a scan path inside one
+  MSHR line buffer, left by the global route's repair at +3.9 ps; setup
+  +5.6 ps.
+- Walker slew (run 108): 7 pins over the limit at the slow corner (up to
+  0.350 ns), none at the typical and fast corners.
+- Each of the two needs cells added on the routed walker. The route
+  repair (`WALKER_ROUTE_REPAIR=1`) falls back to a full route in the kept
+  guides after DRT-1231 and stays off by default (record 25). A detailed
+  route of the routed walker with nothing changed stops at DRT-1231 too
+  (run 110, record 27), so the stop comes from routing a finished route
+  in a new session.
+- Walker IR drop (run 108): VDD 0.596% against its 0.5% share, at a
+  BUFx12f that drives an SRAM clock pin in the top row; VSS 0.341% meets
+  it. The strap pair over the walk state macro is built, and the macro is
+  no longer the worst point.
+- Top on run 108's walker (run 109): stopped at global route with setup
+  -30.7 ps and hold -17.9 ps, both at the registers behind the AXI read
+  inputs, whose port window counts from a reference register with the 5%
+  derates acting on about 750 ps of clock insertion (record 27).
 - Top (run 94): hold -12.7 ps at 11 scan input paths into the walkers,
   removal -4.2 ps at the core reset synchronizer, 23 pins over the slew
   limit and one synchronizer clock pin at 98.6 ps against 60 ps. The
