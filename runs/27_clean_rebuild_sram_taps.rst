@@ -248,3 +248,38 @@ its own cannot avoid it by clearing single nets, which is what runs 95,
 session of the first detailed route, as the stock flow does for its
 antenna repair, or every net routed again in the kept guides, which costs
 a full route.
+
+7 ECO cones on the rebuilt walker (run 111)
+===========================================
+
+The ECO stage found its objects on run 108's routed walker by query, as
+review finding R21 asks, with no change to its scripts. ``make
+eco-walker-cones`` copied the patched synthesis' cones of the 15 changed
+registers into it::
+
+   eco_cones: 15 registers, 377 cells removed, 552 added, 217 reused, 1249 nets changed, 697 wires removed
+   eco_cones: 929 of 47371 instances changed (1.96%), largest legalization move 7.53 um
+
+The change stays under the 3% limit (1.92% on run 87's walker, run 92).
+The incremental global route of the stage warned of congestion
+(``GRT-0115``), which was not read further. ``make eco-walker-equiv``
+proved the copied cones equal to the patched synthesis::
+
+   eco_equiv: 15 points, 815 cells in the synthesized cones, 811 in the database cones, 640 cut points
+   eco_equiv: PASS, all 15 points are equal
+
+The cones were not routed, since run 110 shows that the route in a new
+session stops at DRT-1231 whatever was changed.
+
+8 Not done
+==========
+
+- The walker's hold, slew and drop misses of run 108 were not repaired.
+  The drop at the new SRAM clock buffer may fall with a smaller second
+  buffer or one placed off the top row, which was not tried.
+- The gap between run 107's global route (+6.6 ps) and the extracted
+  setup after the detailed route (-63.3 ps) was not traced.
+- The top was not routed, and no flat timing, top sign-off or scan shift
+  simulation ran on the new databases.
+- The ECO was not routed, finished or signed off, and no hand-off views
+  were built.

@@ -136,6 +136,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The late ECO (generation compare): its stage (`flow/eco.mk`) copies the
   new cones into run 87's routed walker, changing 1.92% of its instances,
   and proves the whole walker equal to the patched synthesis (record 23).
+  On run 108's rebuilt walker it changes 1.96% and its cones prove equal
+  (run 111, record 27).
   Its detailed route did not converge: the incremental route stopped at
   DRT-1231 and the full route in the kept guides stood at 16 violations
   for three passes and was stopped (run 101, record 26). Its finish,
