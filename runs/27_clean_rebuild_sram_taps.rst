@@ -220,6 +220,12 @@ narrow at both ends. The third group is the result FIFO's entry gates,
 whose enables come from the core reset synchronizer through a fan-out
 tree (-30.7 ps at a gating check).
 
+A second build from the same floorplan with ``SLEW_MARGIN=20`` on the
+command line, at 8 threads (run 112), ended its global route at setup
+-48.5 ps (TNS -132.0 ps) and hold -17.3 ps, with 3 far clock sinks
+buffered. The larger margin is therefore not what breaks the AXI window,
+and it stays. Where the window moved since run 94 was not found.
+
 The fix belongs to the top's tree and its port reference: less insertion
 at the top, or the reference register taken from the registers that
 capture the AXI inputs. Neither was tried.

@@ -132,6 +132,7 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 109 hagfish_stw  global route     -30.7     -2,646.7  -17.9     0        n/a      n/a       n/a
 110 stw_walker   route, no change n/a       n/a       n/a       n/a      n/a      47,363    8,885
 111 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
+112 hagfish_stw  global route     -48.5     -132.0    -17.3     0        n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -310,7 +311,8 @@ sign-off command (record 27). Run 109 is the top built again from
 synthesis on run 108's views, stopped at global route, and run 110 a
 detailed route of run 108's routed walker with nothing changed, which
 stopped at DRT-1231 (record 27). Run 111 is the ECO's cones copied into
-run 108's routed walker and proved, not routed (record 27).
+run 108's routed walker and proved, not routed, and run 112 run 109 again
+from its floorplan with a slew margin of 20% (record 27).
 
 2 Records
 =========
