@@ -48,7 +48,7 @@ timing and power figure is an estimate.
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys), 44,992 routed | runs 81 and 94 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 20 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | runs 108 and 83 |
 | Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | runs 108 and 83, and CI |
-| CI time | 20 minutes | about 12 min on a clean clone of d855c86 with an empty HOME; about 18 min on fe7db34 beside a detailed route at 10 threads | `.ci/run` |
+| CI time | 20 minutes | at most 14 min on a clean clone of 7220046 with an empty HOME, on the current machine; about 18 min on fe7db34 beside a detailed route at 10 threads | `.ci/run` |
 
 ## RTL freeze
 
