@@ -124,7 +124,15 @@ export SETUP_SLACK_MARGIN     = 10
 
 # Repair keeps the corridor repeaters, which carry nets under D0 and D2
 export SKIP_BUFFER_REMOVAL    = 1
-export HOLD_SLACK_MARGIN      = 6
+
+# Extraction read the worst hold path 5.4 ps below the global route's
+# estimate (+3.9 to -1.5 ps in run 108), on top of the flat gap above, and
+# no post-route repair runs, so hold is met here with 12 ps to spare.
+export HOLD_SLACK_MARGIN      = 12
+
+# Seven pins came out of extraction up to 9% over the slow corner's slew
+# limit (0.350 against 0.32 ns in run 108), so repair keeps 20% below it
+export SLEW_MARGIN            = 20
 
 # A port register clocked further than this ahead of the port registers'
 # mean gets a clock delay (port_clocks.tcl). It leaves 15 ps of the 50 ps

@@ -172,10 +172,12 @@ foreach item $joined {
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
   incr index
   # A wire over 40 um gets a second buffer at the SRAM's pin, since one
-  # buffer at the tap left 237 to 320 ps of slew at D0 and D3
+  # buffer at the tap left 237 to 320 ps of slew at D0 and D3. It drives the
+  # one pin only, and a BUFx12f there was the walker's worst static drop
+  # (0.596% in run 108), so it is a BUFx4f.
   if {$distance > 40 * $micron} {
     lassign [$pin getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [sta::find_pin [$pin getName]]] \
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [list [sta::find_pin [$pin getName]]] \
       -location [list [expr {$pin_x / double($micron)}] [expr {$pin_y / double($micron)}]] \
       -buffer_name sram_clock_buffer_$index -net_name sram_clock_net_$index
     incr index

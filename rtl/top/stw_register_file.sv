@@ -85,6 +85,7 @@ module stw_register_file
   logic [11:2] address_q;
   logic [31:0] data_q;
   logic        take;
+  logic        withdrawn_q;
 
   stw_sync u_request_sync (
     .clk      (clk),
@@ -92,7 +93,10 @@ module stw_register_file
     .sync_out (request_sync)
   );
 
-  assign take = state_q == IDLE && request_sync;
+  // A request is taken only after it has been seen low since the last take or
+  // the core reset. A request still raised from before a core reset is then
+  // never decoded, so the response that the APB side may be sampling holds.
+  assign take = state_q == IDLE && request_sync && withdrawn_q;
 
   // The request fields are held stable by the APB side while the request is
   // high, so they are sampled here only after the synchronized request.
@@ -195,7 +199,6 @@ module stw_register_file
   logic send_command;
   logic send_flush;
   logic acknowledge_q;
-  logic withdrawn_q;
   logic request_lost;
   logic finish;
 

@@ -143,7 +143,9 @@ module stw_mshr
   end
 
   // Line state. An error response or the start of a flush closes a line to
-  // new joins, so that a later miss sends a new read.
+  // new joins, so that a later miss sends a new read. A flush waits only for
+  // the lines that had not landed at its start. A landed line already skips
+  // the cache and takes no joins, and its replays can wait on result credits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q       <= '0;
@@ -158,7 +160,7 @@ module stw_mshr
       landed_q     <= ~allocate_select & ~free_select & landed_now;
       error_q      <= ~allocate_select & (error_q | (landing_select & {LINE_COUNT{fill_error}}));
       skip_fill_q  <= flush_start ? (skip_fill_q | busy_q | allocate_select) : (skip_fill_q & ~allocate_select);
-      flush_wait_q <= flush_start ? (busy_q | allocate_select) : (flush_wait_q & ~free_select);
+      flush_wait_q <= flush_start ? ((busy_q & ~landed_now) | allocate_select) : (flush_wait_q & ~landing_select);
       if (flush_start) begin
         open_q    <= '0;
         pending_q <= '0;
@@ -186,7 +188,7 @@ module stw_mshr
   end
 
   assign fill_pending  = pending_q;
-  assign flush_drained = !(|(flush_wait_q & busy_q));
+  assign flush_drained = !(|flush_wait_q);
   assign error_flag    = error_q[error_line];
 
   // Line key of a replay
