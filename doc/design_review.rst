@@ -188,9 +188,10 @@ the following table.
      - Minor
      - The read slot frees when the line lands. The ``MSHR_COUNT`` + 4 line
        buffers free after the last replay (sections 5.1 and 14.3).
-     - ``+test=missbound``, which reports fetches per host latency against
-       4 x ``MSHR_COUNT``: 31 against 32 with the fix, 27 with the read
-       slot held to the last replay.
+     - ``+test=missbound``, which measures fetches per host latency in
+       steady state and checks the stated figure: 29.1 against 32. The
+       read slot is also held for the 10 cycles of port and fill registers
+       beyond L, so the target is missed (section 14.3).
    * - R13
      - The utilization arithmetic does not reproduce the outline, and the
        standard cell area is low.

@@ -256,16 +256,19 @@ Address         Name     Access Description
 0x000           ID       RO     0x53545701
 0x004           CONTROL  RW     Bit 0 FLUSH: write 1 to start a flush; reads 1
                                 while a flush runs
-0x010           LOOKUPS  RO     Lookups accepted, modulo 2^32
-0x014           RESULTS  RO     Results returned, modulo 2^32
-0x018           READS    RO     Host reads issued, modulo 2^32
-0x01C           ERRORS   RO     Results with opcode 3, modulo 2^32
+0x010           LOOKUPS  RO     Lookup transfers, modulo 2^32
+0x014           RESULTS  RO     Result transfers, modulo 2^32
+0x018           READS    RO     Read address transfers on ``axi_ar*``, modulo
+                                2^32
+0x01C           ERRORS   RO     Result transfers with opcode 3, modulo 2^32
 0x100 - 0x17C   PROFILE  RW     Profile ``p``, word ``q`` at 0x100 + 16p + 4q
 0x200 - 0x27C   MISS     WO     Miss action ``m``: low word at 0x200 + 8m,
                                 high word at 0x204 + 8m
 0x400 - 0x7FC   DESC     WO     Descriptor ``t``: low word at 0x400 + 8t,
                                 high word at 0x404 + 8t
 =============== ======== ====== ===============================================
+
+A transfer is counted within two ``clk`` cycles.
 
 Byte ``f`` of profile word ``q`` selects key field ``4q + f``: bits 4:0 give
 the header word and bit 7 enables the field. Bits 6:5 are reserved.
@@ -275,7 +278,8 @@ A write to a low word is held in one staging register shared by both
 arrays. A write to a high word then applies ``{high, staging}`` to the
 entry in every partition at once. Reads of the MISS and DESC ranges
 return 0. The APB write to a high word ends once every partition has
-applied it.
+applied it. The staging register keeps its value until the next low-word
+write.
 
 After a core reset every counter, profile word, miss action and the
 staging register are 0, and every descriptor is invalid. A table miss
@@ -285,6 +289,8 @@ before it writes a valid descriptor.
 
 An APB write to a MISS or DESC high word, or to CONTROL, ends within 1,000
 ``clk`` cycles of its setup phase, whatever the lookup and result traffic.
+Time in which the host holds ``axi_arready`` low, or has not answered a read
+sent before a running flush, adds to this bound.
 
 6 Ordering and concurrency
 ==========================
@@ -333,17 +339,22 @@ Writing 1 to CONTROL.FLUSH invalidates every cached entry in every
 partition. The APB write ends once the command has been sent, and
 CONTROL.FLUSH reads 1 until each partition has finished. A partition
 finishes once its tag sweep has ended and every host read that was sent
-before the flush has landed and been replayed. An entry whose read was sent
-before the flush never enters the cache, and no later lookup waits on it.
-Lookups keep flowing during a flush and their results are correct. Every
-step that starts after the flush has ended takes an entry that was read
-from host memory after the flush started. A read of CONTROL that starts after the
-write of FLUSH has ended returns FLUSH = 1 unless the flush has finished,
-which takes at least 128 cycles. A write of 1 while a flush runs is ignored.
+before the flush has landed. A flush does not wait for the walks that wait
+on those reads, so the result port does not hold it. An entry whose read
+was sent before the flush never enters the cache, and no later lookup waits
+on it. A walk that waited on such a read takes its entry, also when it
+replays after the flush has finished. Every other step that starts after
+the flush has finished takes an entry that was read from host memory after
+the flush started. Lookups keep flowing during a flush and their results
+are correct. A read of CONTROL that starts after the write of FLUSH has
+ended returns FLUSH = 1 unless the flush has finished, which takes at least
+128 cycles. With no host read outstanding from before it, a flush finishes
+within 160 ``clk`` cycles of the end of its APB write. A write of 1 while a
+flush runs is ignored.
 
 Because the generation field is 8 bits wide, software must flush before
 any table's generation returns to a value that it has held since the last
-flush.
+flush finished (CONTROL.FLUSH read 0) or core reset.
 
 7 Resets
 ========
@@ -356,12 +367,14 @@ every context, read slot, line buffer, queue, FIFO, credit, counter,
 profile, miss action and the staging register. The host interface is reset
 together with the core, so no read response is outstanding afterwards.
 After the reset is released a sweep writes every tag and descriptor row
-invalid, which takes 128 cycles. From the first rising edge of ``clk`` at
+invalid, which takes 128 cycles. The sweep ends, and ``lookup_ready`` and
+``axi_rready`` rise, at most 136 ``clk`` cycles after ``rst_n`` rises. From
+the first rising edge of ``clk`` at
 which ``rst_n`` is low until the sweep has ended in every partition,
 ``lookup_ready``, ``axi_arvalid``, ``axi_rready`` and ``result_valid`` are
 low. An APB access that starts within three ``apb_clk`` cycles of ``rst_n``
-falling may still complete normally. Later ones end with ``apb_pslverr``
-until the sweep has ended. A
+falling may still complete normally. Such an access has no effect after
+the reset. Later ones end with ``apb_pslverr`` until the sweep has ended. A
 lookup offered in the first cycle in which ``lookup_ready`` is high is
 accepted and processed normally. The APB side learns that the core is
 ready through a synchronizer, so an access that starts within three

@@ -135,8 +135,8 @@ doc/interface.rst, section 8.
 
 A walker has 64 contexts, one for each walk in flight. The key of a context
 is held in the key macro (64 x 256) at the row of its context number. The
-walk state (packet tag, tables visited and the line buffer that the walk
-waits on) is held in the two-port state macro (64 x 64). The current table
+walk state (packet tag, tables visited, the line buffer that the walk
+waits on and the miss index of the step that missed) is held in the two-port state macro (64 x 64). The current table
 of each walk, its ready bit and its busy bit are held in registers, because
 the picker needs them in the first stage.
 
@@ -199,7 +199,7 @@ The outcome of a step is decided in S8, as the following table shows.
 ========================================== ====================================
 Condition in S8                            Outcome
 ========================================== ====================================
-Invalid descriptor                         The walk retires with the descriptor
+Invalid descriptor, not a replay           The walk retires with the descriptor
                                            error.
 End action, result credit free             The walk retires and its context
                                            frees.
@@ -217,9 +217,9 @@ Cache miss, no read slot or no buffer free The walk stays ready and repeats
                                            the step.
 ========================================== ====================================
 
-An invalid descriptor decides the outcome ahead of the other conditions. A
-replay never misses the cache, because it takes its entry from the line
-buffer.
+An invalid descriptor decides the outcome of a step that is not a replay
+ahead of the other conditions. A replay never misses the cache, because it
+takes its entry from the line buffer.
 
 Stages S0 and S7 set the clock. In S0 the picker chooses among 64 ready bits
 and reads the current table. In S7 the 512-bit entry arrives from four
@@ -397,7 +397,9 @@ A walk that waits on a landed line replays its step. The replay passes S0 to
 S8 like any step, but in S7 it takes the entry from the line buffer instead
 of the data macros. A line that is evicted from the cache before its waiters
 run therefore cannot starve them. A replay of a line whose error flag is set
-ends the walk with the host read error action.
+ends the walk with the host read error action. A replay takes the miss index
+that the walk state kept and ignores the descriptor that it reads, except for
+the generation of the fill (section 4.3).
 
 The waiter count falls by one only when a replay completes, that is, when
 its walk retires with any action or moves to its next table. A replay that
@@ -424,7 +426,9 @@ frees even under a steady stream of lookups to its bucket.
 
 Each walker holds a miss table of 16 entries of 64 bits in registers. In S7
 the miss field of the descriptor selects the entry, and the miss action is
-{64'b0, entry}. The entries are written by configuration commands from the
+{64'b0, entry}. A replay takes the miss index that the walk state kept and
+ignores the descriptor that it reads, except for the generation of the fill
+(section 4.3). The entries are written by configuration commands from the
 top, which apply each write to all four walkers (section 5 of
 doc/interface.rst). A miss action write is applied between two steps, so a step reads the
 whole old or the whole new entry.
@@ -448,21 +452,24 @@ for it. A flush row takes its slot ahead of ready walks, so the steps in
 flight wait up to 128 cycles while the rows are written.
 
 The walker reports the flush finished (``config_done``) once its last row is
-written and each buffer allocated before the flush has freed. Lines of those
-buffers skip the cache write, and their waiters replay from the buffers as
-usual. A fill already in the pipeline when the flush starts writes its tag
+written and the line of each buffer allocated before the flush has landed.
+Lines of those buffers skip the cache write, and their waiters replay from
+the buffers as usual, also after the flush has finished. The flush does not
+wait for those replays, because a replay that ends its walk needs a result
+credit, and a stalled result port would then hold the flush and every
+configuration write behind it. A fill already in the pipeline when the flush starts writes its tag
 row before the first flush row, so the sweep clears it. Lookups keep flowing
 during a flush. A cache miss after the flush starts sends a new read, and
-its line enters the cache as usual. A line that is still cached after the
-flush was read after the flush started. The register view of a flush is
+its line enters the cache as usual. A line that is cached after the flush
+was read after the flush started. The register view of a flush is
 given in doc/interface.rst, section 6.3.
 
 7.2 Generation rule
 -------------------
 
 The generation field is 8 bits wide. Software must flush before any table's
-generation returns to a value that it has held since the last flush. The
-flush is the only invalidation in this revision (section 4.4).
+generation returns to a value that it has held since the last flush
+finished (CONTROL.FLUSH read 0) or core reset. The flush is the only invalidation in this revision (section 4.4).
 
 8 Top-level units
 =================
@@ -495,7 +502,10 @@ Unit                  Work
 The match definer reads the profile of a lookup once, in its first stage, so
 that a profile write never gives one key a mix of old and new fields.
 Configuration commands go to the walkers one at a time. The top sends the
-next only after all four walkers have returned ``config_done`` for the last.
+next only after all four walkers have returned ``config_done`` for the last. A
+walker returns ``config_done`` for a flush once the flush has finished
+(section 7.1), so a descriptor or miss action write that follows a flush
+waits for the host reads sent before it, never for the result port.
 The walker applies a descriptor or miss action write in a kept slot and
 returns ``config_done`` in the following cycles.
 
@@ -885,23 +895,29 @@ registers long.
 14.3 Throughput on cache misses
 -------------------------------
 
-When misses bind, a read slot is held only from the allocation to the
-landing of its line. With a host read latency of L cycles each walker
-completes ``MSHR_COUNT`` / L fetches per cycle, so the block completes 4 x
-``MSHR_COUNT`` entry fetches per host read latency. With L = 100 and
-``MSHR_COUNT`` = 16 this is 0.64 fetches per cycle. A slot held until the
-last replay, about 16 cycles after the landing, would give only
-4 x 16 / 116 = 0.55.
+The host read latency L counts from the transfer on ``axi_ar*`` to the
+transfer on ``axi_r*``. When misses bind, a read slot is held from the
+allocation in S8 to the landing of its line in the walker. That is 10 cycles
+longer than L: the fetch queue, the fetch register, the fetch arbiter and
+the ``axi_ar*`` port register on the way out, and the ``axi_r*`` port
+register, the fill bus and the walker's fill register on the way back. Each
+walker therefore keeps ``MSHR_COUNT`` x L / (L + 10) reads outstanding at
+the port, and the block completes 4 x ``MSHR_COUNT`` x L / (L + 10) entry
+fetches per host read latency. With ``MSHR_COUNT`` = 8 and L = 100 this is
+29.1, short of the target of 4 x ``MSHR_COUNT`` = 32. The bench measures
+29.1 in steady state (``+test=missbound``, a window of 4,000 cycles after
+2,000 cycles of warm-up). A slot held until the last replay, about 16 cycles
+after the landing, would give only 32 x 100 / 126 = 25.4.
 
 The read address channel takes at most one read per cycle, so a larger
-``MSHR_COUNT`` gains nothing once 4 x ``MSHR_COUNT`` reaches L. At L = 100
-that is 25, just above the accepted range.
+``MSHR_COUNT`` gains nothing once 4 x ``MSHR_COUNT`` reaches L + 10.
 
 A line buffer is held for about 16 cycles after its landing, until its last
 replay. The four line buffers beyond the read slots keep the read slots the
-binding limit while (``MSHR_COUNT`` + 4) / (L + 16) is at least
-``MSHR_COUNT`` / L, that is while L is at least 4 x ``MSHR_COUNT`` cycles.
-The miss-bound figure is measured with a host latency that meets this bound.
+binding limit while (``MSHR_COUNT`` + 4) / (L + 26) is at least
+``MSHR_COUNT`` / (L + 10), that is while L is at least 4 x ``MSHR_COUNT`` -
+10 cycles. The miss-bound figure is measured with a host latency that meets
+this bound.
 
 14.4 Cells and area
 -------------------

@@ -142,7 +142,7 @@ reason = "request fields, held by the APB side while the request is high and tak
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.u_register_file.response_data*", "u_registers.response_data*", "u_registers.u_register_file.response_error_reg"]
-reason = "the response, held by the core while the acknowledge is high and taken on the APB side only after its synchronized acknowledge; synthesis names five of its flops after the net one level up"
+reason = "the response, held by the core from its acknowledge until the request falls and taken on the APB side only after its synchronized acknowledge; after a core reset the core takes no request before it has seen the request low, so a request raised across the reset is never decoded and the response holds; synthesis names five of its flops after the net one level up"
 
 [[crossing]]
 scheme = "reset"
