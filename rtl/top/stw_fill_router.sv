@@ -75,8 +75,14 @@ module stw_fill_router
     if (axi_rvalid || !rst_n) begin
       fill_id_q    <= axi_rid[LINE_INDEX_WIDTH-1:0];
       fill_error_q <= axi_rresp != 2'b00;
-      fill_data_q  <= axi_rdata[LINE_WIDTH-1:0];
     end
+  end
+
+  // The line loads in every cycle, because a walker takes it only with its
+  // fill_valid. An enable would fan axi_rvalid out to all 385 bits inside
+  // the port budget.
+  always_ff @(posedge clk) begin
+    fill_data_q <= axi_rdata[LINE_WIDTH-1:0];
   end
 
   assign fill_valid = fill_valid_q;
