@@ -135,10 +135,10 @@ doc/interface.rst, section 8.
 
 A walker has 64 contexts, one for each walk in flight. The key of a context
 is held in the key macro (64 x 256) at the row of its context number. The
-walk state (packet tag, tables visited, the line buffer that the walk
-waits on and the miss index of the step that missed) is held in the two-port state macro (64 x 64). The current table
-of each walk, its ready bit and its busy bit are held in registers, because
-the picker needs them in the first stage.
+walk state (packet tag, tables visited, the line buffer that the walk waits
+on and the miss index of the step that missed) is held in the two-port state
+macro (64 x 64). The current table of each walk, its ready bit and its busy
+bit are held in registers, because the picker needs them in the first stage.
 
 3.3 Picker and new-walk queue
 -----------------------------
@@ -457,19 +457,20 @@ Lines of those buffers skip the cache write, and their waiters replay from
 the buffers as usual, also after the flush has finished. The flush does not
 wait for those replays, because a replay that ends its walk needs a result
 credit, and a stalled result port would then hold the flush and every
-configuration write behind it. A fill already in the pipeline when the flush starts writes its tag
-row before the first flush row, so the sweep clears it. Lookups keep flowing
-during a flush. A cache miss after the flush starts sends a new read, and
-its line enters the cache as usual. A line that is cached after the flush
-was read after the flush started. The register view of a flush is
-given in doc/interface.rst, section 6.3.
+configuration write behind it. A fill already in the pipeline when the flush
+starts writes its tag row before the first flush row, so the sweep clears
+it. Lookups keep flowing during a flush. A cache miss after the flush starts
+sends a new read, and its line enters the cache as usual. A line that is
+cached after the flush was read after the flush started. The register view
+of a flush is given in doc/interface.rst, section 6.3.
 
 7.2 Generation rule
 -------------------
 
 The generation field is 8 bits wide. Software must flush before any table's
-generation returns to a value that it has held since the last flush
-finished (CONTROL.FLUSH read 0) or core reset. The flush is the only invalidation in this revision (section 4.4).
+generation returns to a value that it has held since the last flush finished
+(CONTROL.FLUSH read 0) or core reset. The flush is the only invalidation in
+this revision (section 4.4).
 
 8 Top-level units
 =================
