@@ -49,8 +49,9 @@ of the repository, from its root:
 The RTL patch changes ``stw_entry_cache.sv``, ``stw_mshr.sv``,
 ``stw_step_resolve.sv`` and ``stw_walker.sv`` in ``rtl/walker``. The
 documentation patch changes ``doc/specification.rst`` and
-``doc/interface.rst``. Both were made against commit 9fd4033 and apply to
-it without offset or fuzz.
+``doc/interface.rst``. Both were first made against commit 9fd4033 and
+were made again on the flush change of commit 27f4467. ``make eco-source``
+applies them to a copy of the checkout and fails on any offset or fuzz.
 
 3 Registers
 ===========

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 2dfcaa9..3487c28 100644
+index 2087fe7..350b157 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -160,7 +160,8 @@ Bits      Field    Description
@@ -36,7 +36,7 @@ index 2dfcaa9..3487c28 100644
  
  5 Registers
  ===========
-@@ -292,21 +297,21 @@ An APB write to a MISS or DESC high word, or to CONTROL, ends within 1,000
+@@ -298,21 +303,21 @@ sent before a running flush, adds to this bound.
  6.1 Lookups
  -----------
  
@@ -71,7 +71,7 @@ index 2dfcaa9..3487c28 100644
  
  6.2 Configuration writes in traffic
  -----------------------------------
-@@ -321,10 +326,19 @@ new value. A walk accepted after the APB write has ended uses only the new
+@@ -327,10 +332,19 @@ new value. A walk accepted after the APB write has ended uses only the new
  value. A walk in flight may use the old value in one step and the new value
  in a later one.
  
@@ -95,17 +95,8 @@ index 2dfcaa9..3487c28 100644
  
  6.3 Flush
  ---------
-@@ -343,7 +357,7 @@ which takes at least 128 cycles. A write of 1 while a flush runs is ignored.
- 
- Because the generation field is 8 bits wide, software must flush before
- any table's generation returns to a value that it has held since the last
--flush.
-+flush or core reset.
- 
- 7 Resets
- ========
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b6189ff..cea2614 100644
+index 5d7682d..f9b198f 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -181,12 +181,15 @@ S0    Pick a ready walk or the new walk. Read the walk's current table from
@@ -264,18 +255,20 @@ index b6189ff..cea2614 100644
  
  5.3 Replay
  ----------
-@@ -460,9 +498,70 @@ given in doc/interface.rst, section 6.3.
+@@ -467,10 +505,71 @@ of a flush is given in doc/interface.rst, section 6.3.
  7.2 Generation rule
  -------------------
  
 -The generation field is 8 bits wide. Software must flush before any table's
--generation returns to a value that it has held since the last flush. The
--flush is the only invalidation in this revision (section 4.4).
+-generation returns to a value that it has held since the last flush finished
+-(CONTROL.FLUSH read 0) or core reset. The flush is the only invalidation in
+-this revision (section 4.4).
 +The generation field is 8 bits wide, so a way or a line buffer cannot tell a
 +generation value that has come round again. Software must flush before any
-+table's generation returns to a value that it has held since the last
-+flush. A core reset counts as a flush for this rule, because it clears
-+every line buffer and its sweep writes every tag row invalid.
++table's generation returns to a value that it has held since the last flush
++finished (CONTROL.FLUSH read 0). A core reset counts as a flush for this
++rule, because it clears every line buffer and its sweep writes every tag row
++invalid.
 +
 +7.3 Generation change in traffic
 +--------------------------------

@@ -72,7 +72,7 @@ index bd0a07e..b348efe 100644
                      !way_valid[1] ? 1'b1 :
                                      victim_way;
 diff --git a/rtl/walker/stw_mshr.sv b/rtl/walker/stw_mshr.sv
-index 7c1b174..91210b1 100644
+index 27d98fa..795b3ec 100644
 --- a/rtl/walker/stw_mshr.sv
 +++ b/rtl/walker/stw_mshr.sv
 @@ -46,6 +46,7 @@ module stw_mshr
@@ -83,7 +83,7 @@ index 7c1b174..91210b1 100644
    input  logic [LINE_INDEX_WIDTH-1:0] error_line,
    output logic                        error_flag,
  
-@@ -219,9 +220,10 @@ module stw_mshr
+@@ -221,9 +222,10 @@ module stw_mshr
    logic [SLOT_WIDTH-1:0]       slots_busy_q;
    logic                        slot_available;
  
@@ -96,7 +96,7 @@ index 7c1b174..91210b1 100644
    end
  
    always_ff @(posedge clk) begin
-@@ -231,7 +233,7 @@ module stw_mshr
+@@ -233,7 +235,7 @@ module stw_mshr
        allocated_q <= 1'b0;
      end else begin
        match_q     <= search_match;
