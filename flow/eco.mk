@@ -114,9 +114,16 @@ define eco_route_attempts
 	done
 endef
 
+# The cones' route removes every signal wire and routes globally and in
+# detail again in one session (route_eco_route.tcl, ROUTE_ECO_FULL = 2),
+# since both the incremental route and the full route in the kept guides
+# failed on the cone database. Placement and the clock tree cells stay.
 $(ECO_WALKER)/drt.odb: $(ECO_WALKER)/cones.odb
 	cp $< $(ECO_RESULTS)/5_2_eco_cones.odb
-	$(call eco_route_attempts,5_2_eco_route,5_2_eco_cones.odb)
+	rm -f $(ECO_CLEARED)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_route ROUTE_ECO_INPUT=5_2_eco_cones.odb \
+	  ROUTE_ECO_CLEARED=$(ECO_CLEARED) ROUTE_ECO_FULL=2
 	cp $(ECO_RESULTS)/5_2_route.odb $@
 
 # Hold and slew buffers on extracted parasitics, as the walker's repair stage

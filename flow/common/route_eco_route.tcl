@@ -48,7 +48,15 @@ foreach pin $cleared {
 # stop to the next one. With ROUTE_ECO_FULL set, every signal wire is
 # removed and the router routes the whole walker again inside the kept
 # global route guides, which gives every pin its access points.
-if {[info exists ::env(ROUTE_ECO_FULL)] && $::env(ROUTE_ECO_FULL)} {
+# ROUTE_ECO_FULL = 2 also routes globally again, in this session, as the
+# first route did. The kept guides of an incremental global route stalled
+# the detailed route at 16 violations (run 101), and a route of a finished
+# walker in a new session stops at DRT-1231 (run 110).
+set full 0
+if {[info exists ::env(ROUTE_ECO_FULL)]} {
+  set full $::env(ROUTE_ECO_FULL)
+}
+if {$full} {
   set removed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -56,7 +64,11 @@ if {[info exists ::env(ROUTE_ECO_FULL)] && $::env(ROUTE_ECO_FULL)} {
       incr removed
     }
   }
-  puts "route_eco_route: wires of all $removed signal nets removed, guides kept"
+  puts "route_eco_route: wires of all $removed signal nets removed"
+}
+if {$full == 2} {
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/route_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
 # The stock detailed route step's settings
