@@ -28,7 +28,10 @@
 #                              line * for all lines, max - for none
 #   T index kind args          event once lookup index (decimal, 0 based) of
 #                              the phase has been accepted, one of:
-#     write addr data          APB write, which must end within 1000 cycles
+#     write addr data [cycles] APB write, which must end within cycles
+#                              (decimal, default 1000) clk cycles of its
+#                              setup phase
+#     idle cycles              wait cycles (decimal) before the next event
 #     read addr data           APB read, data expected
 #     flush cycles             FLUSH set, then read as 1, then as 0 within
 #                              cycles (decimal) and only once every read
@@ -58,6 +61,8 @@
 #                       with result_high 0, one low stretch at phase start
 #   result_wait [0]     result_ready high only in the cycle after
 #                       result_valid is seen high without a transfer
+#   result_hold [0]     result_ready low from the phase start until its
+#                       events have run
 #   gap [0]             idle cycles after each accepted lookup
 #   gap_random [0]      random extra idle cycles, 0 to gap_random
 #   serial [0]          offer a lookup only once the last result is back
@@ -1083,6 +1088,45 @@ def gen_flush():
 
 
 # ----------------------------------------------------------------------------
+# flushstall: configuration writes after a flush, results held
+# ----------------------------------------------------------------------------
+
+def gen_flushstall():
+    run = Run("flushstall", 1111)
+    run.phase("setup")
+    run.set_profile(0, [(word, True) for word in range(16)])
+    run.set_miss(0, model.end_action(run.rng.getrandbits(60)))
+    run.set_miss(1, model.end_action(run.rng.getrandbits(60)))
+    run.set_descriptor(70, table_base(70), 22, 0)
+    run.set_descriptor(71, table_base(71), 5, 1)
+
+    # Every walk misses the cache and ends with the miss action. With
+    # result_ready low, the walks beyond the eight result credits of a
+    # walker keep replaying from landed lines while the flush runs.
+    run.phase("held_results", latency=20, ooo=0, result_hold=1)
+    taken = set()
+    for _ in range(60):
+        flow, line = run.miss_flow(0, 70, taken)
+        taken.add(line)
+        run.lookup(flow)
+    descriptor = model.encode_descriptor(table_base(71) + 0x40, 5, 1, gen=1)
+    writes = [(model.REG_CONTROL, 1)] + model.descriptor_writes(71, descriptor)
+    writes += model.miss_writes(1, model.end_action(run.rng.getrandbits(60)))
+    run.event(59, "idle", "400")
+    for address, data in writes:
+        run.event(59, "write", "%03x" % address, "%08x" % data, "1000")
+        run.config.write(address, data)
+
+    # The new descriptor and miss action are in use
+    run.phase("after_writes", latency=20)
+    for _ in range(8):
+        run.lookup(run.miss_flow(0, 71, taken)[0])
+        run.lookup(run.miss_flow(0, 70, taken)[0])
+    run.counters()
+    run.save()
+
+
+# ----------------------------------------------------------------------------
 # corereset: core reset in traffic, then the block as after power-up
 # ----------------------------------------------------------------------------
 
@@ -1260,6 +1304,7 @@ GENERATORS = {
     "backpressure": gen_backpressure,
     "config": gen_config,
     "flush": gen_flush,
+    "flushstall": gen_flushstall,
     "corereset": gen_corereset,
     "apbreset": gen_apbreset,
     "random_1": lambda: gen_random(1),

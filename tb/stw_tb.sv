@@ -718,8 +718,44 @@ module stw_tb;
   endtask
 
   // A configuration write is applied between two steps, so traffic must
-  // not hold it back for long.
+  // not hold it back for long. The bound runs in clk cycles from the rising
+  // edge of apb_psel that starts the setup phase.
   localparam int EVENT_WRITE_CYCLES = 1000;
+
+  task automatic bounded_write(input logic [11:0] address, input logic [31:0] data, input longint limit);
+    longint setup_cycle;
+    bit     ended;
+    bit     late;
+    ended = 0;
+    late = 0;
+    setup_cycle = -1;
+    fork
+      begin
+        apb_write(address, data, 1'b0);
+        ended = 1;
+      end
+      begin
+        @(posedge apb_psel);
+        setup_cycle = cycle;
+        while (!ended && !late) begin
+          @(posedge clk);
+          if (!ended && cycle - setup_cycle > limit) begin
+            late = 1;
+            fail($sformatf("write of %08x to %03x still waiting %0d clk cycles after its setup phase",
+                           data, address, limit));
+          end
+        end
+      end
+    join
+    $display("phase %s: write of %08x to %03x ended %0d clk cycles after its setup phase, %0d results waiting",
+             phase_name, data, address, cycle - setup_cycle, u_result.pending);
+  endtask
+
+  function automatic int argument_count(input string text);
+    string tokens[$];
+    split(text, tokens);
+    return tokens.size();
+  endfunction
 
   task automatic run_events(input int phase, input int first, input int last, input int lookups);
     bit opened;
@@ -742,14 +778,15 @@ module stw_tb;
       end
       case (records[index].word)
         "write": begin
-          realtime started;
-          started = $realtime;
-          apb_write(12'(argument(records[index].text, 0, 0)), 32'(argument(records[index].text, 1, 0)), 1'b0);
-          if (($realtime - started) / period_ns > real'(EVENT_WRITE_CYCLES)) begin
-            fail($sformatf("configuration write in traffic took %0d cycles, more than %0d",
-                           longint'(($realtime - started) / period_ns), EVENT_WRITE_CYCLES));
+          longint limit;
+          limit = EVENT_WRITE_CYCLES;
+          if (argument_count(records[index].text) > 2) begin
+            limit = argument(records[index].text, 2, 1);
           end
+          bounded_write(12'(argument(records[index].text, 0, 0)), 32'(argument(records[index].text, 1, 0)),
+                        limit);
         end
+        "idle": repeat (argument(records[index].text, 0, 1)) @(negedge clk);
         "read": apb_check(12'(argument(records[index].text, 0, 0)),
                           32'(argument(records[index].text, 1, 0)));
         "flush": flush_event(argument(records[index].text, 0, 1));
@@ -779,7 +816,7 @@ module stw_tb;
       "latency", "jitter", "ooo", "arready_pct", "arready_low", "arready_high",
       "result_drop_pct", "result_low", "result_high", "gap", "gap_random", "serial",
       "drain", "measure", "measure_skip", "measure_cycles", "latency_figure", "batch",
-      "held", "result_wait": return 1;
+      "held", "result_wait", "result_hold": return 1;
       default: return 0;
     endcase
   endfunction
@@ -850,6 +887,7 @@ module stw_tb;
     setting["result_low"] = 0;
     setting["result_high"] = 0;
     setting["result_wait"] = 0;
+    setting["result_hold"] = 0;
     setting["gap"] = 0;
     setting["gap_random"] = 0;
     setting["serial"] = 0;
@@ -871,7 +909,7 @@ module stw_tb;
     u_host.configure(setting["latency"], setting["jitter"], setting["ooo"] != 0, setting["arready_pct"],
                      setting["arready_low"], setting["arready_high"], 32'(base_seed * 7919 + phase * 31 + 1));
     u_result.configure(setting["result_drop_pct"], setting["result_low"], setting["result_high"],
-                       setting["result_wait"] != 0,
+                       setting["result_wait"] != 0, setting["result_hold"] != 0,
                        32'(base_seed * 104729 + phase * 17 + 3));
     u_lookup.configure(setting["gap"], setting["gap_random"], setting["serial"] != 0, setting["batch"],
                        32'(base_seed * 1299709 + phase * 13 + 5));
@@ -948,6 +986,7 @@ module stw_tb;
         reads_at_accept.push_back(u_host.reads_total);
       end
     join
+    u_result.release_hold();
 
     // Lookups taken in before the first read response of the phase
     if (setting["held"] != 0) begin
@@ -1034,8 +1073,53 @@ module stw_tb;
   // Run
   // ==========================================================================
 
+  // A run may name several case files, separated by commas. Each further
+  // file starts from a core reset, so it finds the block as after power-up.
+  function automatic void split_names(input string text, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > start) begin
+          names.push_back(text.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  function automatic string path_of(input string name);
+    return (name == "random") ? $sformatf("tests/cases/random_%0d.txt", base_seed)
+                              : $sformatf("tests/cases/%s.txt", name);
+  endfunction
+
+  task automatic fresh_start();
+    while (u_result.pending > 0) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    reset_time = $realtime;
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    while (!core_ready) begin
+      @(negedge clk);
+    end
+    repeat (5) @(posedge apb_clk);
+    records.delete();
+    flow_profile.delete();
+    flow_table.delete();
+    flow_header.delete();
+    u_host.clear_memory();
+  endtask
+
   initial begin
     string test;
+    string names[$];
     int    first;
     int    phase;
 
@@ -1044,9 +1128,14 @@ module stw_tb;
     void'($value$plusargs("seed=%d", base_seed));
     void'($value$plusargs("latency=%d", default_latency));
     void'($value$plusargs("max_cycles=%d", max_cycles));
-    case_path = (test == "random") ? $sformatf("tests/cases/random_%0d.txt", base_seed)
-                                   : $sformatf("tests/cases/%s.txt", test);
-    void'($value$plusargs("case=%s", case_path));
+    split_names(test, names);
+    if (names.size() == 0) begin
+      names.push_back("workload");
+    end
+    case_path = path_of(names[0]);
+    if (names.size() == 1) begin
+      void'($value$plusargs("case=%s", case_path));
+    end
     $display("test %s, case file %s, seed %0d, clk period %0.3f ns", test, case_path, base_seed, period_ns);
     read_case_file();
 
@@ -1062,13 +1151,21 @@ module stw_tb;
     end
     repeat (5) @(posedge apb_clk);
 
-    first = 0;
     phase = 0;
-    for (int index = 1; index <= records.size(); index++) begin
-      if (index == records.size() || records[index].kind == "P") begin
-        run_phase(phase, first, index - 1);
-        phase++;
-        first = index;
+    foreach (names[number]) begin
+      if (number > 0) begin
+        fresh_start();
+        case_path = path_of(names[number]);
+        $display("case file %s after a core reset", case_path);
+        read_case_file();
+      end
+      first = 0;
+      for (int index = 1; index <= records.size(); index++) begin
+        if (index == records.size() || records[index].kind == "P") begin
+          run_phase(phase, first, index - 1);
+          phase++;
+          first = index;
+        end
       end
     end
     while (u_result.pending > 0) begin

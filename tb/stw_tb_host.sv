@@ -57,6 +57,11 @@ module stw_tb_host (
     line_reads.delete();
   endtask
 
+  task automatic clear_memory();
+    memory.delete();
+    error_count.delete();
+  endtask
+
   function automatic int reads_of(input longint line);
     return line_reads.exists(line) ? line_reads[line] : 0;
   endfunction

@@ -122,6 +122,7 @@ module stw_tb_result (
   int          stretch_count = 0;
   bit          stretch_low = 0;
   bit          single_stretch_done = 0;
+  bit          hold = 0;
   int unsigned random_state = 32'h1234_5678;
 
   function automatic int unsigned next_random();
@@ -132,7 +133,8 @@ module stw_tb_result (
   endfunction
 
   task automatic configure(input int drop, input int low, input int high, input bit wait_first,
-                           input int unsigned seed);
+                           input bit held, input int unsigned seed);
+    hold = held;
     drop_percent = drop;
     wait_valid = wait_first;
     low_cycles = low;
@@ -171,8 +173,15 @@ module stw_tb_result (
     if (wait_valid) begin
       ready = result_valid && !result_ready;
     end
+    if (hold) begin
+      ready = 1'b0;
+    end
     return ready;
   endfunction
+
+  task automatic release_hold();
+    hold = 0;
+  endtask
 
   // --------------------------------------------------------------------------
   // Result check
