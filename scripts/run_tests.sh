@@ -54,11 +54,12 @@ group_top_flow() {
 group_quick() {
   step model python3 tests/test_model.py
   step fourstate scripts/check_fourstate.sh
+  step register-reset scripts/check_register_reset.sh
   step sources scripts/check_sources_fails.sh
   step eco-equiv scripts/check_eco_equiv_fails.sh
 }
 
-expected="model fourstate sources eco-equiv walker-function top-function walker-place walker-early walker-floorplan walker-floorplan-damaged walker-slvt walker-slvt-raised walker-scan walker-scan-damaged walker-views top-synth top-early"
+expected="model fourstate register-reset sources eco-equiv walker-function top-function walker-place walker-early walker-floorplan walker-floorplan-damaged walker-slvt walker-slvt-raised walker-scan walker-scan-damaged walker-views top-synth top-early"
 
 group_quick &
 group_function_walker &
