@@ -71,7 +71,11 @@
 #   drain [1]           wait for every result at the end of the phase
 #   measure [0]         1 lookups per kcycle, 2 host reads per latency
 #   measure_skip [0]    accepted lookups before the window opens
+#   measure_warm [0]    cycles from the first accepted lookup of the phase
+#                       before the window opens
 #   measure_cycles [0]  window length in cycles
+#   measure_tenths [0]  stated host reads per latency in tenths; the
+#                       measured figure must lie within 0.1 of it
 #   latency_figure [0]  1 one-table hit latency, 2 two-table hit latency
 #   held [0]            lookups accepted before the first read response of
 #                       the phase, at least
@@ -413,19 +417,24 @@ def gen_workload():
 # missbound: every lookup misses, host latency 100
 # ----------------------------------------------------------------------------
 
+# Stated steady-state figure in tenths of a host read per host latency
+MISSBOUND_TENTHS = 291
+
+
 def gen_missbound():
     run = Run("missbound", 202)
     run.phase("setup")
     run.standard_setup(profiles=(0,))
     run.set_descriptor(30, table_base(30), 22, 3)
-    count = 1300
+    count = 2400
     taken = set()
     flows = []
     for _ in range(count):
         flow, line = run.miss_flow(0, 30, taken)
         taken.add(line)
         flows.append(flow)
-    run.phase("misses", latency=100, ooo=0, measure=2, measure_skip=200, measure_cycles=1000)
+    run.phase("misses", latency=100, ooo=0, measure=2, measure_warm=2000, measure_cycles=4000,
+              measure_tenths=MISSBOUND_TENTHS)
     for flow in flows:
         run.lookup(flow)
     run.reads(None, count)

@@ -815,46 +815,66 @@ module stw_tb;
     case (key)
       "latency", "jitter", "ooo", "arready_pct", "arready_low", "arready_high",
       "result_drop_pct", "result_low", "result_high", "gap", "gap_random", "serial",
-      "drain", "measure", "measure_skip", "measure_cycles", "latency_figure", "batch",
-      "held", "result_wait", "result_hold": return 1;
+      "drain", "measure", "measure_skip", "measure_warm", "measure_cycles", "measure_tenths",
+      "latency_figure", "batch", "held", "result_wait", "result_hold": return 1;
       default: return 0;
     endcase
   endfunction
 
-  task automatic measure_window(input int kind, input int skip, input int length, input int latency);
+  task automatic measure_window(input int kind, input int skip, input int warm, input int length,
+                                input int latency, input int stated_tenths);
     longint start_count;
     longint start_reads;
     longint end_count;
     longint end_reads;
+    longint reads;
     realtime start_time;
-    while (u_lookup.accepted < skip) begin
+
+    // Warm-up from the first lookup accepted in the phase
+    while (u_lookup.accepted < 1 || u_lookup.accepted < skip) begin
       @(negedge clk);
     end
+    repeat (warm) @(negedge clk);
+
     start_count = u_lookup.accepted_total;
     start_reads = u_host.reads_total;
     start_time = $realtime;
     repeat (length) @(negedge clk);
     end_count = u_lookup.accepted_total;
     end_reads = u_host.reads_total;
+    reads = end_reads - start_reads;
     if (u_lookup.outstanding() == 0) begin
       fail("case file: the lookups ran out before the measurement window ended");
     end
     $display("phase %s: window of %0d cycles: %0d lookups accepted, %0d host reads", phase_name,
-             length, end_count - start_count, end_reads - start_reads);
+             length, end_count - start_count, reads);
     if (kind == 1) begin
       $display("FIGURE lookups_per_kcycle %0d", ((end_count - start_count) * 1000 + length / 2) / length);
       $display("FIGURE steady_start_ns %0d", longint'(start_time));
       $display("FIGURE steady_end_ns %0d", longint'($realtime));
     end else begin
-      $display("FIGURE fetches_per_latency %0d",
-               ((end_reads - start_reads) * latency + length / 2) / length);
+      $display("FIGURE fetches_per_latency %0d", (reads * latency + length / 2) / length);
+      $display("FIGURE fetches_per_latency_tenths %0d", (reads * latency * 10 + length / 2) / length);
       $display("FIGURE fetch_bound %0d", 4 * MSHR_COUNT);
 
       // A read slot held until the last replay, about 16 cycles after the
       // landing, gives 4 x MSHR_COUNT fetches per L + 16 cycles at best.
-      if ((end_reads - start_reads) * (latency + 16) <= 4 * MSHR_COUNT * longint'(length)) begin
+      if (reads * (latency + 16) <= 4 * MSHR_COUNT * longint'(length)) begin
         fail($sformatf("%0d host reads in %0d cycles, no more than with read slots held 16 cycles past the landing",
-                       end_reads - start_reads, length));
+                       reads, length));
+      end
+
+      // The measured figure may lie at most 0.1 from the stated one
+      if (stated_tenths > 0) begin
+        longint excess;
+        longint hundredths;
+        excess = reads * latency * 10 - longint'(stated_tenths) * length;
+        hundredths = (reads * latency * 100 + length / 2) / length;
+        if (excess > length || -excess > length) begin
+          fail($sformatf("%0d host reads in %0d cycles give %0d.%02d per latency of %0d, more than 0.1 away from the stated %0d.%0d",
+                         reads, length, hundredths / 100, hundredths % 100, latency, stated_tenths / 10,
+                         stated_tenths % 10));
+        end
       end
     end
   endtask
@@ -894,7 +914,9 @@ module stw_tb;
     setting["drain"] = 1;
     setting["measure"] = 0;
     setting["measure_skip"] = 0;
+    setting["measure_warm"] = 0;
     setting["measure_cycles"] = 0;
+    setting["measure_tenths"] = 0;
     setting["latency_figure"] = 0;
     setting["batch"] = 0;
     setting["held"] = 0;
@@ -971,8 +993,8 @@ module stw_tb;
       run_events(phase, first + 1, last, lookups);
       begin
         if (setting["measure"] != 0) begin
-          measure_window(setting["measure"], setting["measure_skip"], setting["measure_cycles"],
-                         setting["latency"]);
+          measure_window(setting["measure"], setting["measure_skip"], setting["measure_warm"],
+                         setting["measure_cycles"], setting["latency"], setting["measure_tenths"]);
         end
         while (u_lookup.accepted < lookups) begin
           if (u_lookup.accepted > reads_at_accept.size()) begin

@@ -7,8 +7,10 @@ import os
 import sys
 import unittest
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import gen_cases  # noqa: E402
 import stw_model as model  # noqa: E402
 
 
@@ -201,6 +203,17 @@ class RegisterTest(unittest.TestCase):
         self.assertTrue(config.write(model.REG_LOOKUPS, 1))
         self.assertEqual(config.read(model.REG_ID), model.ID_VALUE)
         self.assertEqual(config.read(model.MISS_BASE + 4), 0)
+
+
+class FigureTest(unittest.TestCase):
+
+    def test_readme_states_missbound_figure(self):
+        with open(os.path.join(ROOT, "README.md")) as handle:
+            rows = [line for line in handle if line.startswith("| Miss-bound host reads per host latency |")]
+        self.assertEqual(len(rows), 1)
+        measured = rows[0].split("|")[3].strip()
+        self.assertEqual(round(float(measured) * 10), gen_cases.MISSBOUND_TENTHS,
+                         "README states %s, the miss-bound case %.1f" % (measured, gen_cases.MISSBOUND_TENTHS / 10))
 
 
 if __name__ == "__main__":
