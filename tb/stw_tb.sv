@@ -718,8 +718,44 @@ module stw_tb;
   endtask
 
   // A configuration write is applied between two steps, so traffic must
-  // not hold it back for long.
+  // not hold it back for long. The bound runs in clk cycles from the rising
+  // edge of apb_psel that starts the setup phase.
   localparam int EVENT_WRITE_CYCLES = 1000;
+
+  task automatic bounded_write(input logic [11:0] address, input logic [31:0] data, input longint limit);
+    longint setup_cycle;
+    bit     ended;
+    bit     late;
+    ended = 0;
+    late = 0;
+    setup_cycle = -1;
+    fork
+      begin
+        apb_write(address, data, 1'b0);
+        ended = 1;
+      end
+      begin
+        @(posedge apb_psel);
+        setup_cycle = cycle;
+        while (!ended && !late) begin
+          @(posedge clk);
+          if (!ended && cycle - setup_cycle > limit) begin
+            late = 1;
+            fail($sformatf("write of %08x to %03x still waiting %0d clk cycles after its setup phase",
+                           data, address, limit));
+          end
+        end
+      end
+    join
+    $display("phase %s: write of %08x to %03x ended %0d clk cycles after its setup phase, %0d results waiting",
+             phase_name, data, address, cycle - setup_cycle, u_result.pending);
+  endtask
+
+  function automatic int argument_count(input string text);
+    string tokens[$];
+    split(text, tokens);
+    return tokens.size();
+  endfunction
 
   task automatic run_events(input int phase, input int first, input int last, input int lookups);
     bit opened;
@@ -742,14 +778,15 @@ module stw_tb;
       end
       case (records[index].word)
         "write": begin
-          realtime started;
-          started = $realtime;
-          apb_write(12'(argument(records[index].text, 0, 0)), 32'(argument(records[index].text, 1, 0)), 1'b0);
-          if (($realtime - started) / period_ns > real'(EVENT_WRITE_CYCLES)) begin
-            fail($sformatf("configuration write in traffic took %0d cycles, more than %0d",
-                           longint'(($realtime - started) / period_ns), EVENT_WRITE_CYCLES));
+          longint limit;
+          limit = EVENT_WRITE_CYCLES;
+          if (argument_count(records[index].text) > 2) begin
+            limit = argument(records[index].text, 2, 1);
           end
+          bounded_write(12'(argument(records[index].text, 0, 0)), 32'(argument(records[index].text, 1, 0)),
+                        limit);
         end
+        "idle": repeat (argument(records[index].text, 0, 1)) @(negedge clk);
         "read": apb_check(12'(argument(records[index].text, 0, 0)),
                           32'(argument(records[index].text, 1, 0)));
         "flush": flush_event(argument(records[index].text, 0, 1));
@@ -778,46 +815,66 @@ module stw_tb;
     case (key)
       "latency", "jitter", "ooo", "arready_pct", "arready_low", "arready_high",
       "result_drop_pct", "result_low", "result_high", "gap", "gap_random", "serial",
-      "drain", "measure", "measure_skip", "measure_cycles", "latency_figure", "batch",
-      "held", "result_wait": return 1;
+      "drain", "measure", "measure_skip", "measure_warm", "measure_cycles", "measure_tenths",
+      "latency_figure", "batch", "held", "result_wait", "result_hold": return 1;
       default: return 0;
     endcase
   endfunction
 
-  task automatic measure_window(input int kind, input int skip, input int length, input int latency);
+  task automatic measure_window(input int kind, input int skip, input int warm, input int length,
+                                input int latency, input int stated_tenths);
     longint start_count;
     longint start_reads;
     longint end_count;
     longint end_reads;
+    longint reads;
     realtime start_time;
-    while (u_lookup.accepted < skip) begin
+
+    // Warm-up from the first lookup accepted in the phase
+    while (u_lookup.accepted < 1 || u_lookup.accepted < skip) begin
       @(negedge clk);
     end
+    repeat (warm) @(negedge clk);
+
     start_count = u_lookup.accepted_total;
     start_reads = u_host.reads_total;
     start_time = $realtime;
     repeat (length) @(negedge clk);
     end_count = u_lookup.accepted_total;
     end_reads = u_host.reads_total;
+    reads = end_reads - start_reads;
     if (u_lookup.outstanding() == 0) begin
       fail("case file: the lookups ran out before the measurement window ended");
     end
     $display("phase %s: window of %0d cycles: %0d lookups accepted, %0d host reads", phase_name,
-             length, end_count - start_count, end_reads - start_reads);
+             length, end_count - start_count, reads);
     if (kind == 1) begin
       $display("FIGURE lookups_per_kcycle %0d", ((end_count - start_count) * 1000 + length / 2) / length);
       $display("FIGURE steady_start_ns %0d", longint'(start_time));
       $display("FIGURE steady_end_ns %0d", longint'($realtime));
     end else begin
-      $display("FIGURE fetches_per_latency %0d",
-               ((end_reads - start_reads) * latency + length / 2) / length);
+      $display("FIGURE fetches_per_latency %0d", (reads * latency + length / 2) / length);
+      $display("FIGURE fetches_per_latency_tenths %0d", (reads * latency * 10 + length / 2) / length);
       $display("FIGURE fetch_bound %0d", 4 * MSHR_COUNT);
 
       // A read slot held until the last replay, about 16 cycles after the
       // landing, gives 4 x MSHR_COUNT fetches per L + 16 cycles at best.
-      if ((end_reads - start_reads) * (latency + 16) <= 4 * MSHR_COUNT * longint'(length)) begin
+      if (reads * (latency + 16) <= 4 * MSHR_COUNT * longint'(length)) begin
         fail($sformatf("%0d host reads in %0d cycles, no more than with read slots held 16 cycles past the landing",
-                       end_reads - start_reads, length));
+                       reads, length));
+      end
+
+      // The measured figure may lie at most 0.1 from the stated one
+      if (stated_tenths > 0) begin
+        longint excess;
+        longint hundredths;
+        excess = reads * latency * 10 - longint'(stated_tenths) * length;
+        hundredths = (reads * latency * 100 + length / 2) / length;
+        if (excess > length || -excess > length) begin
+          fail($sformatf("%0d host reads in %0d cycles give %0d.%02d per latency of %0d, more than 0.1 away from the stated %0d.%0d",
+                         reads, length, hundredths / 100, hundredths % 100, latency, stated_tenths / 10,
+                         stated_tenths % 10));
+        end
       end
     end
   endtask
@@ -850,13 +907,16 @@ module stw_tb;
     setting["result_low"] = 0;
     setting["result_high"] = 0;
     setting["result_wait"] = 0;
+    setting["result_hold"] = 0;
     setting["gap"] = 0;
     setting["gap_random"] = 0;
     setting["serial"] = 0;
     setting["drain"] = 1;
     setting["measure"] = 0;
     setting["measure_skip"] = 0;
+    setting["measure_warm"] = 0;
     setting["measure_cycles"] = 0;
+    setting["measure_tenths"] = 0;
     setting["latency_figure"] = 0;
     setting["batch"] = 0;
     setting["held"] = 0;
@@ -871,7 +931,7 @@ module stw_tb;
     u_host.configure(setting["latency"], setting["jitter"], setting["ooo"] != 0, setting["arready_pct"],
                      setting["arready_low"], setting["arready_high"], 32'(base_seed * 7919 + phase * 31 + 1));
     u_result.configure(setting["result_drop_pct"], setting["result_low"], setting["result_high"],
-                       setting["result_wait"] != 0,
+                       setting["result_wait"] != 0, setting["result_hold"] != 0,
                        32'(base_seed * 104729 + phase * 17 + 3));
     u_lookup.configure(setting["gap"], setting["gap_random"], setting["serial"] != 0, setting["batch"],
                        32'(base_seed * 1299709 + phase * 13 + 5));
@@ -933,8 +993,8 @@ module stw_tb;
       run_events(phase, first + 1, last, lookups);
       begin
         if (setting["measure"] != 0) begin
-          measure_window(setting["measure"], setting["measure_skip"], setting["measure_cycles"],
-                         setting["latency"]);
+          measure_window(setting["measure"], setting["measure_skip"], setting["measure_warm"],
+                         setting["measure_cycles"], setting["latency"], setting["measure_tenths"]);
         end
         while (u_lookup.accepted < lookups) begin
           if (u_lookup.accepted > reads_at_accept.size()) begin
@@ -948,6 +1008,7 @@ module stw_tb;
         reads_at_accept.push_back(u_host.reads_total);
       end
     join
+    u_result.release_hold();
 
     // Lookups taken in before the first read response of the phase
     if (setting["held"] != 0) begin
@@ -1034,8 +1095,53 @@ module stw_tb;
   // Run
   // ==========================================================================
 
+  // A run may name several case files, separated by commas. Each further
+  // file starts from a core reset, so it finds the block as after power-up.
+  function automatic void split_names(input string text, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > start) begin
+          names.push_back(text.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  function automatic string path_of(input string name);
+    return (name == "random") ? $sformatf("tests/cases/random_%0d.txt", base_seed)
+                              : $sformatf("tests/cases/%s.txt", name);
+  endfunction
+
+  task automatic fresh_start();
+    while (u_result.pending > 0) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    reset_time = $realtime;
+    repeat (20) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    while (!core_ready) begin
+      @(negedge clk);
+    end
+    repeat (5) @(posedge apb_clk);
+    records.delete();
+    flow_profile.delete();
+    flow_table.delete();
+    flow_header.delete();
+    u_host.clear_memory();
+  endtask
+
   initial begin
     string test;
+    string names[$];
     int    first;
     int    phase;
 
@@ -1044,9 +1150,14 @@ module stw_tb;
     void'($value$plusargs("seed=%d", base_seed));
     void'($value$plusargs("latency=%d", default_latency));
     void'($value$plusargs("max_cycles=%d", max_cycles));
-    case_path = (test == "random") ? $sformatf("tests/cases/random_%0d.txt", base_seed)
-                                   : $sformatf("tests/cases/%s.txt", test);
-    void'($value$plusargs("case=%s", case_path));
+    split_names(test, names);
+    if (names.size() == 0) begin
+      names.push_back("workload");
+    end
+    case_path = path_of(names[0]);
+    if (names.size() == 1) begin
+      void'($value$plusargs("case=%s", case_path));
+    end
     $display("test %s, case file %s, seed %0d, clk period %0.3f ns", test, case_path, base_seed, period_ns);
     read_case_file();
 
@@ -1062,13 +1173,21 @@ module stw_tb;
     end
     repeat (5) @(posedge apb_clk);
 
-    first = 0;
     phase = 0;
-    for (int index = 1; index <= records.size(); index++) begin
-      if (index == records.size() || records[index].kind == "P") begin
-        run_phase(phase, first, index - 1);
-        phase++;
-        first = index;
+    foreach (names[number]) begin
+      if (number > 0) begin
+        fresh_start();
+        case_path = path_of(names[number]);
+        $display("case file %s after a core reset", case_path);
+        read_case_file();
+      end
+      first = 0;
+      for (int index = 1; index <= records.size(); index++) begin
+        if (index == records.size() || records[index].kind == "P") begin
+          run_phase(phase, first, index - 1);
+          phase++;
+          first = index;
+        end
       end
     end
     while (u_result.pending > 0) begin
