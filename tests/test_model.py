@@ -4,6 +4,7 @@
 # ============================================================================
 
 import os
+import re
 import sys
 import unittest
 
@@ -211,7 +212,7 @@ class FigureTest(unittest.TestCase):
         with open(os.path.join(ROOT, "README.md")) as handle:
             rows = [line for line in handle if line.startswith("| Miss-bound host reads per host latency |")]
         self.assertEqual(len(rows), 1)
-        measured = rows[0].split("|")[3].strip()
+        measured = re.match(r"[0-9.]+", rows[0].split("|")[3].strip()).group(0)
         self.assertEqual(round(float(measured) * 10), gen_cases.MISSBOUND_TENTHS,
                          "README states %s, the miss-bound case %.1f" % (measured, gen_cases.MISSBOUND_TENTHS / 10))
 

@@ -34,7 +34,7 @@ timing and power figure is an estimate.
 | Lookups with every entry cached, four-table chains | at least 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
-| Miss-bound host reads per host latency L (from `axi_ar*` to `axi_r*` transfer) | 4 x `MSHR_COUNT` = 32 | 29.1 at L = 100 in steady state, missed: a read slot is held 10 cycles longer than L (specification 14.3) | bench `+test=missbound` |
+| Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 29.1, missed: in steady state at L = 100 a read slot is held 10 cycles longer than L (specification 14.3) | bench `+test=missbound` |
 | Setup, both modes, every corner | no negative slack | walker +5.6 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints on the top's side (runs 94 and 99) | runs 108, 94 and 102 |
 | Hold, removal, both modes | no negative slack | walker -1.5 ps (2 endpoints, a scan path in an MSHR line buffer); top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 108 and 94 |
 | Slew, capacitance and fanout | within the kit's limits | walker: 7 pins over the slew limit at the slow corner, none at the typical and fast; top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 108 and 94 |
