@@ -72,7 +72,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=config",
-      "+test=flush",
+      "+test=flush,flushstall",
       "+test=corereset,apbreset",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -13,8 +13,8 @@ Generation compare: bench and cases
 The generation compare makes a cached entry count only when its stored
 generation equals the generation that the step read from the table's
 descriptor. The bench side of the change is delivered as
-``eco/bench.patch``, which applies to main at 9fd4033 with ``patch -p1`` at
-the root of the repository. The frozen model, testbench, cases and
+``eco/bench.patch``, which applies to main at ec3da98 with ``patch -p1 -F0``
+at the root of the repository. The frozen model, testbench, cases and
 configuration on this branch are left as they are, so the frozen design is
 still tested as frozen until the patch is applied together with the RTL
 change.
@@ -29,17 +29,17 @@ File                          Change
                               ``EntryCache``, ``serial_reads``, the new
                               ``LineBuffers`` and ``outcomes_across_update``
 ``model/gen_cases.py``        Three new cases, written with the switch on. The
-                              twelve frozen case files come out byte for byte
-                              as before.
+                              thirteen case files of main come out byte for
+                              byte as before.
 ``tests/test_model.py``       Nine tests of the new rules (class
                               ``GenerationTest``)
 ``tests/cases/``              ``generation_update.txt``,
                               ``generation_order.txt`` and
                               ``generation_edges.txt``, generated
-``tb/stw_tb.sv``              Several cases in one run, host memory and error
-                              events, a judged rate window
-``tb/stw_tb_host.sv``         Latency chosen per line, memory cleared between
-                              cases
+``tb/stw_tb.sv``              Line latencies, host memory and error events, a
+                              judged rate window
+``tb/stw_tb_host.sv``         Latency chosen per line, cleared with the host
+                              memory
 ``design.json``               Bench run list (section 4)
 ``designs/stw_walker.json``   Bench run list (section 4)
 ============================= ==================================================
@@ -105,23 +105,28 @@ Item                              Meaning
 ``S measure 3``                   Lookups per 1,000 cycles in the window,
                                   printed without a figure
 ``S rate_min value``              Rate that the window must reach
-``+test=first,second``            Cases run in turn in one simulation, each
-                                  after a 16-cycle core reset that also
-                                  empties the host memory
 ================================= ===========================================
 
-A run of several cases names each phase after its case, for example
-``generation_update/update_24``. Each case keeps its own phase numbers and
-seeds, so a case runs with the same random streams as in a run of its own.
+Runs that name several case files use the testbench's own mechanism
+(``+test=flush,flushstall``). Each later file starts after a core reset that
+also empties the host memory, and the line latencies are cleared with it.
+Phase numbers, and the seeds derived from them, continue across the files
+of a run. ``generation_order`` and ``generation_edges`` therefore run with
+other random streams than in a run of their own, and both were also run
+alone (section 5).
 
 4 Bench runs
 ============
 
-Sign-off allows twelve bench runs, and the frozen bench uses all twelve.
+Sign-off allows twelve bench runs, and the frozen bench uses all twelve,
+with ``flush`` and ``flushstall`` already in one run.
 ``+test=corereset`` and ``+test=apbreset`` therefore share one run
 (``+test=corereset,apbreset``). The three new cases share the twelfth
 (``+test=generation_update,generation_order,generation_edges``). The same
-list is set in ``design.json`` and ``designs/stw_walker.json``.
+list is set in ``design.json`` and ``designs/stw_walker.json``, and the
+ECO's ``designs/stw_walker_eco.json`` and ``designs/hagfish_stw_eco.json``
+name the same runs, with the generation cases by their path into the
+patched copy.
 
 5 Results
 =========
@@ -129,26 +134,27 @@ list is set in ``design.json`` and ``designs/stw_walker.json``.
 5.1 Frozen RTL
 --------------
 
-The patch was applied to a scratch copy of 9fd4033 and ``signoff run
-signoff/hagfish_stw.toml --only lock,design,bench -j 3`` was run there.
-It gives the results listed in the following table. The walker's
-configuration gave the same result (bench 14 of 15). Lock had nothing to
-compare in the scratch copy.
+The patch was applied with ``patch -p1 -F0`` to a scratch copy of ec3da98
+without the RTL change, and ``signoff run signoff/hagfish_stw.toml --only
+design,bench -j 3`` was run there. It gives the results listed in the
+following table. The walker's configuration was not run on the frozen RTL.
 
 ==================================== ========================================
 Check or run                         Result
 ==================================== ========================================
 design                               Pass, 14 of 14
-The ten frozen runs kept as they     Pass. Workload figures unchanged (1,000
+The ten runs of main kept as they    Pass. Workload figures unchanged (1,000
 were                                 lookups per 1,000 cycles, 18 cycles per
-                                     hit lookup, 9 per step).
+                                     hit lookup, 9 per step, 29.1 host reads
+                                     per latency in the miss-bound case)
 ``+test=corereset,apbreset``         Pass
-New generation run                   Fail, in
-                                     ``generation_update/update_24``
+New generation run                   Fail, in ``update_24``
 ==================================== ========================================
 
-Each case was also run alone on the frozen RTL. Each stops at its first
-failure, as listed in the following table.
+``generation_update`` runs first, with the seeds of a run of its own.
+``generation_order`` and ``generation_edges`` were run alone on the frozen
+RTL, with the bench that this sign-off run had built. Each case stops at
+its first failure, as listed in the following table.
 
 ================== ==========================================================
 Case               First failure on the frozen RTL
@@ -165,63 +171,79 @@ generation_edges   In ``same_way_bump`` A's line was read 0 times in every
                    set, against 4 due, because the stale way still hit.
 ================== ==========================================================
 
-The later parts of ``generation_edges`` were judged one at a time in
-scratch variants that accept any outcome in the other parts. Those
-variants are not committed. On the frozen RTL, lookups accepted after the
-write joined the old read and returned its old entry (``wait_change``) or
-its host read error action (``error_change``), and lines read after the
-flush started but before the change stayed cached (``flush_change``).
-``flush_reuse`` was not judged alone, because on the frozen RTL it starts
-from the stale lines that ``flush_change`` leaves.
+The later parts of ``generation_edges`` were judged one at a time on 9fd4033
+with the earlier patch, in scratch variants that accept any outcome in the
+other parts. Those variants are not committed and were not run again. On
+the frozen RTL, lookups accepted after the write joined the old read and
+returned its old entry (``wait_change``) or its host read error action
+(``error_change``), and lines read after the flush started but before the
+change stayed cached (``flush_change``). ``flush_reuse`` was not judged
+alone, because on the frozen RTL it starts from the stale lines that
+``flush_change`` leaves.
 
 5.2 Checks seen to fail
 -----------------------
 
 The rate judgement failed on a scratch copy of ``generation_order`` whose
-steady phase was offered at a gap of one lookup (500 lookups per 1,000
-cycles, against 1,000 due). The nine model tests were run on scratch
-copies of the model with one fault each. With the switch ignored, 6 of
-them failed. With the refill taking the LRU way instead of the same tag's
-way, 3 failed. With ``outcomes_across_update`` ignoring the compare, 1
-failed.
+steady phase was offered at a gap of one lookup. The window took 1,000
+lookups in 2,000 cycles, and the bench stopped with the following line.
+
+.. code-block:: text
+
+   BENCH FAIL in phase steady: 500 lookups per 1000 cycles in the window, at least 1000 due
+
+The nine model tests were run with the earlier patch on scratch copies of
+the model with one fault each, and this patch carries the model and its
+tests unchanged. With the switch ignored, 6 of them failed. With the
+refill taking the LRU way instead of the same tag's way, 3 failed. With
+``outcomes_across_update`` ignoring the compare, 1 failed.
 
 5.3 With the RTL change
 -----------------------
 
-The RTL change (``eco/rtl.patch``, SHA-256
-beginning 7af211589446) and then this patch were applied to a scratch copy
-of 9fd4033. ``signoff run --only lock,design,bench -j 3`` was run there at
-both levels. The results are listed in the following table.
+``make eco-source`` was run in a checkout of ec3da98 with this patch. It
+applied ``eco/rtl.patch`` (SHA-256 beginning 250597dbb08c),
+``eco/doc.patch`` and this patch to ``build/eco/src`` without offset or
+fuzz. ``python3 tests/test_model.py`` passed there, 33 tests. ``signoff
+run --only lock,design,bench -j 3`` was then run from the checkout with
+``signoff/stw_walker_eco.toml`` and ``signoff/hagfish_stw_eco.toml``. The
+results are listed in the following table.
 
 ==================================== ========================================
 Check or run                         Result
 ==================================== ========================================
+lock                                 Not applicable, no lock to compare
 design, top and walker               Pass, 14 of 14 at each level
 bench, top                           Pass, 16 of 16, all twelve runs
 bench, walker                        Pass, 15 of 15, all twelve runs
 Workload figures                     1,000 lookups per 1,000 cycles, 18
-                                     cycles per hit lookup, 9 per step
-New generation run                   Pass, 0.62 s of the bench's 40 s
+                                     cycles per hit lookup, 9 per step, 29.1
+                                     host reads per latency (291 tenths)
+New generation run                   Pass, in 0.77 s of wall time against
+                                     the bench's limit of 40 s
 ==================================== ========================================
+
+Main's own configuration (``signoff/hagfish_stw.toml``) gave the same
+design and bench results on the same checkout, with the same figures. Each
+generation case also passed when run alone with the top-level bench of the
+ECO run.
 
 The generation run gives the following figures.
 
 * ``generation_update``: each update phase read the changed table's lines
   again (95 to 99 host reads), and lines of the other tables were not read.
 * ``generation_order``: ``change_twice`` made 8 reads of the shared line.
-  The generation 6 reads (cycles 7359 to 7373) landed at 8559 to 8573,
-  after the generation 7 reads (cycles 8159 to 8173) had landed at 8179 to
-  8193. The steady phase then took 2,000 lookups in its 2,000-cycle window
-  (1,000 per 1,000 cycles) with no host read. The read times come from a
-  scratch copy of the bench that prints each read.
+  The steady phase then took 2,000 lookups in its 2,000-cycle window
+  (1,000 per 1,000 cycles) with no host read. With the earlier patch on
+  9fd4033, a scratch copy of the bench that printed each read showed the
+  generation 6 reads landing after the generation 7 reads. The read times
+  were not printed again.
 * ``generation_edges``: ``same_way_bump`` read A's line 4 times in each of
   the 24 sets (96 reads) and B's not at all. ``wait_change`` and
-  ``error_change`` each read their line 8 times, 4 under each generation.
+  ``error_change`` each made 8 reads of their line.
 
-The doc patch of the same branch applies beside both patches, since no two
-of them touch one file. Coverage, mutants and gate-level simulation were
-not run, and no fault was put back into the RTL change to see the new
-cases fail on it.
+Coverage, mutants and gate-level simulation were not run, and no fault was
+put back into the RTL change to see the new cases fail on it.
 
 6 Assumptions
 =============
