@@ -85,3 +85,25 @@ set corridor [odb::dbBlockage_create $block $corridor_x0 $corridor_y0 $corridor_
 puts [format "macros: routing corridor from %.3f to %.3f, up to %.3f" \
   [expr {$corridor_x0 / double($micron)}] [expr {$corridor_x1 / double($micron)}] \
   [expr {$corridor_y1 / double($micron)}]]
+
+# ----------------------------------------------------------------------------
+# Corner of the key macro
+# ----------------------------------------------------------------------------
+# Nets that come up channel A and turn under the key macro all turn at its
+# lower corner on the channel side. With the cells that the hold repair packs
+# there (run 113: 60 hold buffers, 16 scan flops and 8 clock buffers within
+# 4 um), the detailed router left 7 shorts and spacing faults on M2 to M4 at
+# that corner for over 30 passes. Keeping cells out of 2.16 um on each side
+# of the corner and 8 rows below its halo leaves the turn its tracks.
+# It starts below the macro's halo and its edges stand on the site and row
+# grid: where it overlapped the halo, the tap cell step put three row-end
+# cells off the rows.
+set corner_x0 [expr {round([snap_down [expr {$key_x + $key_width - 2.16}] $core_x0 $site_width] * $micron)}]
+set corner_x1 [expr {round(([snap_down [expr {$key_x + $key_width + 2.16}] $core_x0 $site_width] + $site_width) * $micron)}]
+set corner_top [snap_down [expr {$key_y - $::env(MACRO_ROWS_HALO_Y)}] $core_y0 $row_height]
+set corner_y0 [expr {round(($corner_top - 8 * $row_height) * $micron)}]
+set corner_y1 [expr {round($corner_top * $micron)}]
+odb::dbBlockage_create $block $corner_x0 $corner_y0 $corner_x1 $corner_y1
+puts [format "macros: key corner kept free from %.3f to %.3f, %.3f to %.3f" \
+  [expr {$corner_x0 / double($micron)}] [expr {$corner_x1 / double($micron)}] \
+  [expr {$corner_y0 / double($micron)}] [expr {$corner_y1 / double($micron)}]]
