@@ -145,9 +145,14 @@ $(WALKER_BUILD)/repaired.odb: $(WALKER_BUILD)/drt.odb $(WALKER_BUILD)/repair.inp
 WALKER_ROUTE_REPAIR ?= 0
 WALKER_ECO_FROM := $(if $(filter 1,$(WALKER_ROUTE_REPAIR)),$(WALKER_BUILD)/repaired.odb,$(WALKER_BUILD)/drt.odb)
 
+# Hold margin of the swaps, in ps: sign-off read an output hold path 1.8 ps
+# worse than the step did in run 116 (-1.7 against +0.06 ps)
+WALKER_VT_HOLD_MARGIN = 3
+
 $(WALKER_BUILD)/eco.odb: $(WALKER_ECO_FROM) $(WALKER_BUILD)/eco.inputs
 	cp $< $(WALKER_RESULTS)/5_2_route.odb
-	$(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco
+	$(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco \
+	  VT_HOLD_MARGIN=$(WALKER_VT_HOLD_MARGIN)
 	cp $(WALKER_RESULTS)/5_2_route.odb $@
 
 $(WALKER_BUILD)/routed.odb: $(WALKER_BUILD)/eco.odb

@@ -193,12 +193,16 @@ for {set pass 0} {$pass < 20} {incr pass} {
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# A cell on a failing hold path goes to RVT when its slowest path keeps a
-# setup slack above the margin; the swap is undone otherwise.
+# A cell on a hold path below the margin goes to RVT when its slowest path
+# keeps a setup slack above the room; the swap is undone otherwise.
+# Sign-off's own extraction read the walker's output hold at retire_action
+# 1.8 ps worse than this step did in run 116 (-1.7 against +0.06 ps), so
+# the swaps may aim above 0 (VT_HOLD_MARGIN, in ps).
+set hold_margin [expr {[env_var_or_empty VT_HOLD_MARGIN] eq "" ? 0.0 : $::env(VT_HOLD_MARGIN)}]
 set setup_room 20.0
 set hold_swaps 0
 for {set pass 0} {$pass < 8} {incr pass} {
-  set ends [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 2000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     break
   }
