@@ -67,6 +67,19 @@ now packed and the duplicates (`kept_q`, `dispatch_credit_q`) are gone.
 The walker now synthesizes to 40,630 cells, and the `rtl` check passes on
 its final netlist (run 74).
 
+Three changes followed the layout of record 27, two for failing tests and
+one for a timing report.
+Commit 27f4467 mends two defects. In `stw_mshr`, a flush waits only for the
+line buffers that had not landed when it started, so a MISS or DESC write
+after a flush no longer waits on the result port (bench case `flushstall`,
+which fails on a55e42d). In `stw_register_file`, the core side takes an
+APB request only after it has seen the request low since its own reset, so
+the response that the APB side samples holds across a core reset
+(`tests/registers/stw_register_reset_tb.sv`, which fails on a55e42d). Commit
+2aed38f makes the fill router's line register load in every cycle, which
+takes `axi_rvalid` off 385 register enables (setup -26.8 ps at global route
+in run 109). The walker's last RTL change is 27f4467 and the top's 2aed38f.
+
 ## Status
 
 Closed: the specification, the interface description and the design review
