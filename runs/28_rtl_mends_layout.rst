@@ -130,3 +130,33 @@ mutants and coverage checks pass. Two checks stay open:
   The late side reaches +52 ps in the same session (``fill_id_q[2]_reg``).
   A smaller margin needs the walker built again from its clock tree, which
   was not run.
+
+5 The top on the routed walker's views (run 117)
+================================================
+
+Run 117 took run 114's placed top through ``make -o top-place top-final
+TOP_CORES=10``, with its clock tree and global route on the views of run
+116's routed walker. The global route's repair ended with setup -8.2 ps
+(TNS -35.7 ps) and hold -24.8 ps at the slow and fast corners. The worst
+hold endpoint is ``u_fill_router.fill_error_reg/D`` from the port
+``axi_rresp``, whose minimum input delay in the flow's constraints is
+-32 ps. The detailed route counted 22,431 violations after its first
+pass and was in its second when the machine was replaced. The database
+was lost and the run has no later figure.
+
+6 The ECO's cones on the rebuilt walker (run 118)
+=================================================
+
+``make eco-source`` applies the ECO's RTL, document and bench patches to
+the mended RTL exactly. The ECO's changed register cones, copied into run
+116's routed walker by ``flow/common/eco_cones.py``, change 923 of 50,401
+instances (1.83%), with a largest move of 9.85 um, and the project's
+whole-walker equivalence check (``flow/common/eco_equiv.py``) passes on
+the result. That database was not routed.
+
+7 Not run
+=========
+
+- The ECO walker's detailed route, finishing and sign-off.
+- The top's finishing and sign-off on the mended RTL, and flat timing
+  across both levels on the mended RTL.

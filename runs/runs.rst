@@ -133,6 +133,12 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 110 stw_walker   route, no change n/a       n/a       n/a       n/a      n/a      47,363    8,885
 111 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
 112 hagfish_stw  global route     -48.5     -132.0    -17.3     0        n/a      n/a       n/a
+113 stw_walker   detailed route   -15.6     -27.6     +11.5     0        7        n/a       n/a
+114 hagfish_stw  global placement n/a       n/a       n/a       n/a      n/a      n/a       n/a
+115 stw_walker   detailed place   n/a       n/a       n/a       n/a      n/a      n/a       n/a
+116 stw_walker   sign-off         +7.3      0.0       +1.5      0        0        50,393    9,194
+117 hagfish_stw  global route     -8.2      -35.7     -24.8     n/a      n/a      n/a       n/a
+118 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -312,7 +318,19 @@ synthesis on run 108's views, stopped at global route, and run 110 a
 detailed route of run 108's routed walker with nothing changed, which
 stopped at DRT-1231 (record 27). Run 111 is the ECO's cones copied into
 run 108's routed walker and proved, not routed, and run 112 run 109 again
-from its floorplan with a slew margin of 20% (record 27).
+from its floorplan with a slew margin of 20% (record 27). Run 113 is the walker
+built again on the mended RTL of commit 27f4467, whose detailed route
+stood at 7 to 11 violations for over 35 passes and ended with the session;
+its WNS and hold are the global route's and its DRC figure the router's
+count. Run 114 is the top's placement on run 113's early views. Run 115 is
+the walker with the key macro's corner kept free, stopped by the detailed
+placement check, and run 116 the same taken to GDS and through the whole
+sign-off command; its cells are the final database's standard cells
+without taps and fill. Run 117 is the top built again from run 114's
+placement on run 116's routed walker views; its detailed route was in its
+second pass when the machine was replaced, and its database was lost
+(record 28). Run 118 is the ECO's cones copied into run 116's routed
+walker and proved, not routed (record 28).
 
 2 Records
 =========
@@ -376,6 +394,8 @@ Record                         Decision
                                top route repair; ECO route stopped
 27_clean_rebuild_sram_taps.rst Walker built again from synthesis: scan input
                                hold, SRAM clock taps ahead of their captures
+28_rtl_mends_layout.rst        Both levels built again on the mended RTL; the
+                               key macro's corner kept free of cells
 ============================== =================================================
 
 3 RTL freeze
