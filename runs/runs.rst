@@ -139,6 +139,10 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 116 stw_walker   sign-off         +7.3      0.0       +1.5      0        0        50,393    9,194
 117 hagfish_stw  global route     -8.2      -35.7     -24.8     n/a      n/a      n/a       n/a
 118 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
+119 stw_walker   sign-off         +7.3      0.0       +1.5      0        0        50,393    9,194
+120 hagfish_stw  global route     -4.9      -32.3     -20.1     0        n/a      n/a       n/a
+121 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
+122 stw_walker   global route     +4.5      0.0       +12.1     0        n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -330,7 +334,11 @@ without taps and fill. Run 117 is the top built again from run 114's
 placement on run 116's routed walker views; its detailed route was in its
 second pass when the machine was replaced, and its database was lost
 (record 28). Run 118 is the ECO's cones copied into run 116's routed
-walker and proved, not routed (record 28).
+walker and proved, not routed (record 28). Runs 119 to 122 are the
+walker, the top and the ECO's cones built again from an empty build
+folder on a new machine, and run 122 run 119's walker from its placement
+with the port register clock delays counted from the mean of all
+registers, stopped at global route (record 29).
 
 2 Records
 =========
@@ -396,6 +404,9 @@ Record                         Decision
                                hold, SRAM clock taps ahead of their captures
 28_rtl_mends_layout.rst        Both levels built again on the mended RTL; the
                                key macro's corner kept free of cells
+29_new_machine_rebuild.rst     Both levels and the ECO's cones built again;
+                               port register clock delays from the mean of all
+                               registers
 ============================== =================================================
 
 3 RTL freeze

@@ -3,8 +3,9 @@
 # Clock delays for port registers far ahead of the mean
 # ============================================================================
 
-# Port budgets count from the mean clock arrival of the port registers, and
-# the port skew limit is 50 ps. A register clocked more than
+# Port budgets count from the mean clock arrival of all registers of a
+# clock, and the port skew limit is 50 ps: each port register's clock must
+# lie within it of that mean. A port register clocked more than
 # PORT_SKEW_MARGIN ahead of the mean (the last flop of scan chain 1, 57 ps
 # in run 74) gets delay buffers ahead of its clock pin. A late register
 # cannot be mended this way and is only counted. The caller defines
@@ -58,18 +59,33 @@ if {[info exists ::env(PORT_SKEW_MARGIN)]} {
   if {![dict size $clocks]} {
     error "port_clocks: no port register with a clock arrival"
   }
-  # The mean is taken for each clock
-  set totals [dict create]
+  # The mean is taken for each clock over all its registers, as sign-off
+  # takes it, not only over the port registers: in run 119's tree step the
+  # port registers' mean was 503.4 ps and that of all registers 520.0 ps,
+  # so the retire register's 144 flops, on one gated branch, read about
+  # 20 ps ahead and got no delay, while sign-off read them up to 61.2 ps
+  # ahead on the routed walker
   set counts [dict create]
   foreach entry [dict values $clocks] {
-    lassign $entry pin arrival clock
-    dict incr counts $clock
-    dict set totals $clock [expr {[dict exists $totals $clock] ? [dict get $totals $clock] + $arrival : $arrival}]
+    dict incr counts [lindex $entry 2]
   }
   set means [dict create]
   dict for {clock count} $counts {
-    dict set means $clock [expr {[dict get $totals $clock] / $count}]
-    puts [format "port_clocks: %d port registers on %s, mean clock arrival %.1f ps" $count $clock [dict get $means $clock]]
+    set total 0.0
+    set registers 0
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+        set total [expr {$total + $arrival}]
+        incr registers
+      }
+    }
+    if {!$registers} {
+      error "port_clocks: no register clock arrival on $clock"
+    }
+    dict set means $clock [expr {$total / $registers}]
+    puts [format "port_clocks: %d port registers on %s, mean clock arrival of its %d registers %.1f ps" \
+      $count $clock $registers [dict get $means $clock]]
   }
 
   set micron [$block getDbUnitsPerMicron]
