@@ -38,11 +38,12 @@ Run Level        What ran
 Synthesis, placement, clock tree and global route took 15 minutes; the
 tree step added 718 hold buffers and the global route 579, and the global
 route ended with no overflow, setup +0.31 ps and hold +11.71 ps, as in
-run 116. The detailed route ended with no violation in the router's iteration 16,
-after 92 minutes at 12 threads with a peak of 24.8 GB. The threshold voltage stage moved 103 cells to SLVT
-and 195 to RVT and left 17 pins over the slew limit, and the mean register
-clock arrival of the routed views is 497.4 ps at the slow corner, 384.2
-ps at the typical and 320.0 ps at the fast, all as in run 116.
+run 116. The detailed route ended with no violation in the router's
+iteration 16, after 92 minutes at 12 threads with a peak of 24.8 GB. The
+threshold voltage stage moved 103 cells to SLVT and 195 to RVT and left
+17 pins over the slew limit, and the mean register clock arrival of the
+routed views is 497.4 ps at the slow corner, 384.2 ps at the typical and
+320.0 ps at the fast, all as in run 116.
 
 The sign-off command (``signoff run signoff/stw_walker.toml -j 4
 --record``, 34 minutes) ended::
@@ -79,9 +80,10 @@ about 20 ps ahead, inside the margin of 35 ps, and got no delay::
 Against the mean of all registers the same step reads it about 37 ps
 ahead, and sign-off reads it 61.2 ps ahead on the routed walker, so the
 tree step's estimate reads this branch about 24 ps later, relative to
-the mean, than sign-off does on the final layout. The latest register clock of the walker arrives
-at 520.4 ps, 45.9 ps after the mean, and the latest port register
-(``fill_id_q[2]_reg``) at 496.2 ps.
+the mean, than sign-off does on the final layout. In sign-off the latest
+register clock of the walker arrives at 520.4 ps, 45.9 ps after the
+mean, and ``fill_id_q[2]_reg``, the latest port register in record 28's
+scratch session, at 496.2 ps.
 
 Slew. Sign-off's own timing run at the slow and the fast corner, with its
 parasitics, reads ``net5570`` as follows. Its 97 loads lie in a box of 35
