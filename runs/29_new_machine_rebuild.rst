@@ -123,3 +123,20 @@ overflow (M3 41.8% of its tracks), setup +4.53 ps (+0.31 ps in run 119),
 TNS 0 and hold +12.13 ps (+11.71 ps). Run 122 was not routed in detail,
 so whether sign-off then reads the retire register within 50 ps of the
 mean was not seen.
+
+5 The ECO's cones (run 121)
+===========================
+
+``make eco-source`` applied the ECO's three patches exactly, and ``make
+eco-walker-cones`` copied the changed registers' cones into run 119's
+routed walker::
+
+   eco_cones: 15 registers, 345 cells removed, 578 added, 188 reused, 1280 nets changed, 702 wires removed
+   eco_cones: 923 of 50401 instances changed (1.83%), largest legalization move 9.85 um
+
+The whole-walker proof of the result against the patched synthesis
+(``make eco-walker-equiv-all``) ended with ``eco_equiv: PASS, all 15441
+points are equal``. The cone database was not routed: its route, a
+global and detailed route of every signal net in one session, needs
+about as much memory as the walker's own detailed route, and the top's
+detailed route held 37 GB of the machine's 47 GB while it ran.
