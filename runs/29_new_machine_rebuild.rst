@@ -140,3 +140,26 @@ points are equal``. The cone database was not routed: its route, a
 global and detailed route of every signal net in one session, needs
 about as much memory as the walker's own detailed route, and the top's
 detailed route held 37 GB of the machine's 47 GB while it ran.
+
+6 The top on run 119 (run 120)
+==============================
+
+``make top-place TOP_CORES=3`` placed the top on run 119's early views,
+and ``make -o top-place top-final TOP_CORES=10`` took it on from there
+with run 119's routed views. The global route ended with no overflow,
+setup -4.86 ps (TNS -32.3 ps) and hold -20.05 ps, the hold figure
+against the flow's own minimum input delay at the AXI read inputs,
+-32 ps where the specification gives 0; the detailed route started at
+22:23 and ended with no violation at 23:55. The threshold voltage stage
+moved 43 cells to SLVT and 75 to RVT and left no pin over the slew
+limit. The machine was replaced while the final report and the GDS were
+being written, so the routed top was lost before any sign-off ran.
+
+7 The slew experiment (run 123)
+===============================
+
+Run 123 took the walker from synthesis to global route with a flow-only
+``set_max_transition`` of 320 ps on the design, which would bring the
+slow corner's 4,000 ps limit of the AND, AO and OA libraries down to the
+fast corner's. It was stopped by the machine's replacement before it
+reached global route, and gave no figure.

@@ -28,15 +28,15 @@ stw_walker,bench_hit_step_cycles,9
 stw_walker,bench_lookups_per_kcycle,1000
 stw_walker,bench_steady_end_ns,10268
 stw_walker,bench_steady_start_ns,8268
-stw_walker,cell_area_um2,9193.62
+stw_walker,cell_area_um2,9205.48
 stw_walker,core_area_um2,29549.8
 stw_walker,die_area_um2,29965.9
 stw_walker,excepted_endpoints,8
 stw_walker,exceptions,3
-stw_walker,hold_slack_ns,0.001512
+stw_walker,hold_slack_ns,0.002433
 stw_walker,period_ns,1
-stw_walker,power_mw,87.2982
-stw_walker,setup_slack_ns,0.007253
+stw_walker,power_mw,87.3222
+stw_walker,setup_slack_ns,0.005119
 stw_walker,synth_cells,40769
 stw_walker,timed_endpoints,57902
-stw_walker,wire_length_um,445539
+stw_walker,wire_length_um,445775

@@ -1,0 +1,137 @@
+.. ==========================================================================
+.. 30_port_clocks_rebuild.rst
+.. Walker and top built again with the port register clock delays counted
+.. from the mean of all registers
+.. ==========================================================================
+
+==========================================================================
+Run record 30: both levels built again with the port clock change
+==========================================================================
+
+1 The runs
+==========
+
+The build folder of record 29 was lost with its machine a second time,
+so both levels were built again from an empty folder, on commit 305eb73:
+the flow of record 29 with ``flow/common/port_clocks.tcl`` counting each
+port register's clock from the mean of all registers of its clock.
+
+=== ============ ======================================================
+Run Level        What ran
+=== ============ ======================================================
+124 stw_walker   ``make walker-final WALKER_CORES=8`` from synthesis,
+                 ``make walker-views-final``, and the sign-off command
+125 hagfish_stw  ``make top-place TOP_CORES=4`` on run 124's early
+                 views, then ``make -o top-place top-final
+                 TOP_CORES=10`` on its routed views
+126 stw_walker   run 124 from synthesis with a flow-only fanout limit
+                 of 64 loads, stopped at global route, in a build
+                 folder of its own
+=== ============ ======================================================
+
+2 The slew estimate of nets with many loads (runs 124 and 126)
+==============================================================
+
+Run 119's sign-off read 16 fast-corner pins over the 0.32 ns slew limit,
+all on ``net5570``, whose 97 loads lie in a box of 35 by 10 um behind one
+BUFx10 (record 29 section 3). Run 124 repeats run 119 up to its clock
+tree, so the same net stands in its global route. A probe session read
+the global route's parasitics (the SPEF that ``global_route.tcl`` writes
+after its design repair) and listed every net of 64 loads or more by its
+worst load slew over both corners. The worst five were::
+
+   net5573 fanout 80 worst 230.5 ps at _38631_/A1
+   net5570 fanout 97 worst 227.7 ps at place5577/A
+   net5576 fanout 83 worst 224.7 ps at _38452_/A1
+   net7375 fanout 66 worst 223.8 ps at u_walk_queue.g_entry[2].u_entry.q[259]_reg/SE
+   net7299 fanout 70 worst 212.5 ps at u_front.u_s4_fields.q[79]_reg/SE
+
+``place5577/A`` read 227.7 ps there and 331.7 ps on run 119's extracted
+parasitics, 46% more. The flow's slew margin of 20% (256 ps) was set
+from run 108, whose worst pins came out of extraction 9% over the limit,
+so it let this pin pass, and a margin that covered it would have to
+exceed 32% on every net of the walker (321 input pins read over 224 ps). The other nets of
+the list passed sign-off in run 119, so the gap differs from net to net.
+
+The corridor repeater input that failed at the slow corner in run 119
+(``corridor_place1_3677887/A``, 323.6 ps) read only 45.0 ps in the same
+probe. Its net runs 44 um, from ``wire13466`` at (150.0, 23.2) um to the
+repeater at (182.1, 11.3) um; a gap of that size is no margin question,
+and was not traced further.
+
+Run 126 put a fanout limit of 64 loads into the flow's part of the
+walker's constraints (``set_max_fanout 64`` under ``SCAN_PINS_FREE``)
+and took the walker from synthesis to global route at 7 threads. The
+placement's repair found 63 fanout violations and inserted 1,664 buffers
+in 197 nets (1,879 in 194 in run 124). At global route no net had more
+than 64 loads and the worst of them read 187.8 ps, but the tree's mean
+register clock came out at 540.3 ps (520.0 in run 124), and the global
+route ended with setup -11.15 ps (TNS -25.4 ps) and hold +6.64 ps,
+against +4.53 ps and +12.13 ps in run 124. Read on the route's
+parasitics before the timing repair, the worst paths run from
+``u_front.s2_new_q_reg`` through its two-stage fanout tree into the CRC
+registers (-7.8 ps), and from the resolve stage into
+``u_resolve.u_s8_action`` (-4.3 ps). The change was not adopted, since
+the walker would then need another round on setup before its detailed
+route; run 124 went on without it.
+
+3 The walker (run 124)
+======================
+
+Synthesis, placement and the clock tree repeated run 122: the clock
+delays step delayed 123 port registers against the mean of all 13,892
+registers (520.0 ps), the tree step added 731 hold buffers and the global
+route 612, and the global route ended with no overflow, setup +4.53 ps and
+hold +12.13 ps. The detailed route took 2 h 16 min at 8 threads, beside
+runs 125 and 126, with a peak of 23.9 GB, and ended with no violation in
+the router's ninth iteration (26,743, 4,796, 3,791, 305, 46, 12, 12, 1,
+0). On the extracted route the threshold voltage stage read setup at
+-58.5 ps and hold at -6.1 ps, moved 147 cells to SLVT and 195 to RVT,
+and ended at +5.12 ps and +3.01 ps with 36 pins over the slew limit. The
+whole build, from synthesis to the routed views, took 2 h 57 min.
+
+The sign-off command (``signoff run signoff/stw_walker.toml -j 4
+--record``, 31 minutes) ended::
+
+   SIGNOFF FAIL stw_walker (not signed off): 26 passed; failed: clocks;
+   open: electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+The clocks check failed on one item alone, the pending row that its run
+still carried: "nothing fails under the pending row stw_walker:clocks:
+remove the row". Its other ten items pass. The port register clock skew
+is 38.3 ps at the slow corner (``u_resolve.u_retire.q[46]_reg`` at 437.5
+ps against the mean of 475.8 ps), 35.2 ps at the typical and 32.3 ps at
+the fast, all within 50 ps, and the register clock slew is 48.8 ps
+against 60 ps. The row was removed. The figures:
+
+====================== ================= ================= =========
+Figure                 Run 119           Run 124           Limit
+====================== ================= ================= =========
+setup, slow corner     +7.253 ps         +5.119 ps         0
+hold, fast corner      +1.512 ps         +2.433 ps         0
+port register skew, SS 61.2 ps           38.3 ps           50 ps
+slew pins, SS/TT/FF    1 / 0 / 16        23 / 20 / 33      0
+drop, VDD and VSS      0.497%, 0.300%    0.498%, 0.299%    0.5%
+router and DRC         0, 0              0, 0              0
+placed cells           50,393            50,546
+SLVT share             7.6%              7.7% (3,888)      28%
+mutants, control       27/30, 18/20      27/30, 18/20
+lines, branches        100%, 99.3%       100%, 99.3%       90%
+====================== ================= ================= =========
+
+The surviving mutants are 17, 19 and 29, and among the control mutants
+95 and 108, with one more proved equivalent. The project's own checks
+on the final database pass: SLVT share (``check_slvt.py``, 3,888 of
+50,546 cells), the floorplan and scan targets (``check_floorplan.py``)
+and the scan shift simulation (``check_scan_shift.sh``).
+
+Slew. The pins over the limit lie on three nets. ``net7011`` has 42 loads
+behind an SLVT BUFx8 and reads up to 0.3482 ns at ``_51262_/B2`` at the
+fast corner; ``net5570``, the net of section 2, reads up to 0.3412 ns at
+``place5577/A`` (227.7 ps in the global route estimate); and ``_09583_``,
+the output of ``u_cache.u_s5_key.q[238]_reg``, reads 0.3466 ns at the
+corridor repeater ``corridor_place1_2887808/A`` at the slow corner. The
+fanout limit of run 126 would have taken ``net5570`` apart but not the
+other two, so the gap between the global route estimate and extraction
+on such nets is the cause to find next, by comparing the two net by net.
