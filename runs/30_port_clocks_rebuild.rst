@@ -128,10 +128,53 @@ and the scan shift simulation (``check_scan_shift.sh``).
 
 Slew. The pins over the limit lie on three nets. ``net7011`` has 42 loads
 behind an SLVT BUFx8 and reads up to 0.3482 ns at ``_51262_/B2`` at the
-fast corner; ``net5570``, the net of section 2, reads up to 0.3412 ns at
-``place5577/A`` (227.7 ps in the global route estimate); and ``_09583_``,
-the output of ``u_cache.u_s5_key.q[238]_reg``, reads 0.3466 ns at the
-corridor repeater ``corridor_place1_2887808/A`` at the slow corner. The
+fast corner, its pins spanning 46.4 um of half-perimeter; ``net5570``,
+the net of section 2, reads up to 0.3412 ns at ``place5577/A`` (227.7 ps
+in the global route estimate), its 98 pins spanning 44.8 um; and
+``_09583_``, the output of the SDFHx1 ``u_cache.u_s5_key.q[238]_reg``,
+whose three pins span 103.5 um, reads 0.3466 ns at the corridor repeater
+``corridor_place1_2887808/A`` at the slow corner. The
 fanout limit of run 126 would have taken ``net5570`` apart but not the
 other two, so the gap between the global route estimate and extraction
 on such nets is the cause to find next, by comparing the two net by net.
+
+The routed walker, drawn by ``make walker-image-routed`` and reduced with
+``convert -resize 1200x -colors 128``:
+
+.. image:: images/stw_walker_routed_run124.png
+   :alt: Routed walker of run 124
+
+4 The ECO's cones on run 124 (run 127)
+======================================
+
+``make eco-synth`` applied the ECO's three patches exactly and
+synthesized the patched walker, and ``make eco-walker-cones`` copied the
+changed registers' cones into run 124's routed walker::
+
+   eco_cones: 15 registers, 345 cells removed, 578 added, 188 reused, 1280 nets changed, 702 wires removed
+   eco_cones: 923 of 50554 instances changed (1.83%), largest legalization move 9.85 um
+
+The whole-walker proof against the patched synthesis (``make
+eco-walker-equiv-all``) ended with ``eco_equiv: PASS, all 15441 points
+are equal``. The cone database was not routed in detail (section 6).
+
+5 A CI run stopped by the mutant check
+======================================
+
+A CI run on a clean clone of commit b46eb86, with an empty HOME, passed
+17 of its 18 steps in 12 min 19 s. The step of the top's function checks
+(``signoff run signoff/hagfish_stw.toml --only
+lock,design,bench,mutants,coverage -j 4``) failed with::
+
+   ERROR mutants      0 of 1 items passed, 92 s
+           error run: the bench did not start: prlimit: failed to execute
+           .../mutants/bench0/test=config.sh: Text file busy
+
+The same command, run again in the same clone with an empty HOME, passed
+all five checks in 11 min 28 s: 29 of 30 mutants caught, 15 of 20 among
+the control mutants (survivors 90, 93, 94, 99 and 108), lines 99.4% and
+branches 98.9%. The error comes from inside the sign-off command: the
+kernel refuses to start a file that some process still holds open for
+writing, and the script is one that the command writes itself. It was
+seen once in the CI runs of this project. CI runs the command once and
+does not retry it.

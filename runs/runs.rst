@@ -140,9 +140,14 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 117 hagfish_stw  global route     -8.2      -35.7     -24.8     n/a      n/a      n/a       n/a
 118 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
 119 stw_walker   sign-off         +7.3      0.0       +1.5      0        0        50,393    9,194
-120 hagfish_stw  global route     -4.9      -32.3     -20.1     0        n/a      n/a       n/a
+120 hagfish_stw  detailed route   -4.9      -32.3     -20.1     0        0        n/a       n/a
 121 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
 122 stw_walker   global route     +4.5      0.0       +12.1     0        n/a      n/a       n/a
+123 stw_walker   none             n/a       n/a       n/a       n/a      n/a      n/a       n/a
+124 stw_walker   sign-off         +5.1      0.0       +2.4      0        0        50,546    9,205
+125 hagfish_stw  global route     -8.2      -75.7     -18.9     0        n/a      n/a       n/a
+126 stw_walker   global route     -11.2     -25.4     +6.6      0        n/a      n/a       n/a
+127 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -338,7 +343,16 @@ walker and proved, not routed (record 28). Runs 119 to 122 are the
 walker, the top and the ECO's cones built again from an empty build
 folder on a new machine, and run 122 run 119's walker from its placement
 with the port register clock delays counted from the mean of all
-registers, stopped at global route (record 29).
+registers, stopped at global route (record 29). Run 120's detailed route
+ended clean and its machine was replaced while its GDS was written; its
+WNS and hold are the global route's. Run 123, the walker with a flow-only
+slew limit, was stopped by the same replacement before it gave a figure.
+Runs 124 to 127 were built again on the next machine: run 124 is the
+walker with that clock delay change, taken through the whole sign-off
+command, run 125 the top on its views, run 126 the walker with a
+flow-only fanout limit of 64 loads, stopped at global route, and run 127
+the ECO's cones in run 124's routed walker, proved and not routed
+(record 30).
 
 2 Records
 =========
@@ -407,6 +421,9 @@ Record                         Decision
 29_new_machine_rebuild.rst     Both levels and the ECO's cones built again;
                                port register clock delays from the mean of all
                                registers
+30_port_clocks_rebuild.rst     Walker port register skew closed at sign-off;
+                               slew open on three nets; fanout limit not
+                               adopted
 ============================== =================================================
 
 3 RTL freeze
