@@ -12,9 +12,11 @@ Run record 30: both levels built again with the port clock change
 ==========
 
 The build folder of record 29 was lost with its machine a second time,
-so both levels were built again from an empty folder, on commit 305eb73:
-the flow of record 29 with ``flow/common/port_clocks.tcl`` counting each
-port register's clock from the mean of all registers of its clock.
+so both levels were built again from an empty folder, on the committed
+files of commit b46eb86 (305eb73 changed only a record and the pending
+list): the flow of record 29 with ``flow/common/port_clocks.tcl``
+counting each port register's clock from the mean of all registers of
+its clock (commit a40c4f4).
 
 === ============ ======================================================
 Run Level        What ran
@@ -22,11 +24,16 @@ Run Level        What ran
 124 stw_walker   ``make walker-final WALKER_CORES=8`` from synthesis,
                  ``make walker-views-final``, and the sign-off command
 125 hagfish_stw  ``make top-place TOP_CORES=4`` on run 124's early
-                 views, then ``make -o top-place top-final
-                 TOP_CORES=10`` on its routed views
+                 views, then ``make -o top-place top-grt`` and ``make
+                 -o top-place -o top-grt top-final`` at 10 threads on
+                 its routed views, and a part of the sign-off command
 126 stw_walker   run 124 from synthesis with a flow-only fanout limit
                  of 64 loads, stopped at global route, in a build
                  folder of its own
+127 stw_walker   the ECO's cones (``make eco-walker-cones``) in run
+                 124's routed walker, and ``make eco-walker-equiv-all``
+128 both         ``python3 scripts/check_flat_timing.py`` on runs 125
+                 and 124
 === ============ ======================================================
 
 2 The slew estimate of nets with many loads (runs 124 and 126)
@@ -178,3 +185,86 @@ kernel refuses to start a file that some process still holds open for
 writing, and the script is one that the command writes itself. It was
 seen once in the CI runs of this project. CI runs the command once and
 does not retry it.
+
+6 The top on run 124 (run 125)
+==============================
+
+``make top-place TOP_CORES=4`` placed the top on run 124's early views
+while the walker was routed. Once run 124's routed views were written,
+``make -o top-place top-grt TOP_CORES=10`` built the top's clock tree
+(18 trunk buffers; top register mean 735.5 ps and walker registers 741.5
+ps at the slow corner) and its global route. The tree step's repair
+inserted 4,357 hold buffers, and the global route's repair 921 buffers
+in 1,104 nets and 152 hold buffers. The global route ended with no
+overflow (M6 at 14.9% of its tracks), setup -8.22 ps (TNS -75.7 ps) and
+hold -18.86 ps, the hold figure against the flow's own minimum input
+delay of -32 ps at the AXI read inputs, where the specification gives 0.
+``make -o top-place -o top-grt top-final TOP_CORES=10`` then started the
+detailed route at 03:57. It took 1 h 20 min at 10 threads with a peak of
+39.8 GB and ended with no violation in the router's iteration 17,
+counting from 0 (22,295, 3,253, 2,215, 22, 5 and 5 in iterations 0 to 5,
+1 from iteration 6 to 16). The
+threshold voltage stage read setup at -24.08 ps and hold at -26.34 ps on
+the extracted route, moved 112 cells to SLVT and 122 to RVT, and ended
+at setup +1.01 ps and hold -18.18 ps, again against the flow's early AXI
+window, with 41 pins over the slew limit in the flow's own extraction.
+On the final database the SLVT share is 6.5% (3,002 of 46,525 cells) and
+the floorplan check passes.
+
+.. image:: images/hagfish_stw_routed_run125.png
+   :alt: Routed top level of run 125
+
+A part of the sign-off command ran on the routed top (``signoff run
+signoff/hagfish_stw.toml -j 8 -D views=build/stw_walker/views-final
+--only slack,clocks,electrical,parasitics,corners,routing,placement,sdc,
+constrained,exceptions,ir``, 13 minutes), an ``--only`` run and so no
+sign-off::
+
+   SIGNOFF FAIL hagfish_stw (not signed off): 8 passed; failed: clocks;
+   open: slack, electrical; not run: lock, design, bench, coverage,
+   mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
+   macros, grid, antenna, power, drc, lvs, rebuilt, levels, goals,
+   faults, record
+
+The clocks check failed on its demand to drop the pending row for the
+register clock slew of run 94; all its 16 other items pass: register
+clock slew 43.9 ps at the typical corner against 60 ps, and port
+register skew 47.6 ps at the slow corner (``u_fill_router.fill_data[31]_reg``
+against the mean of 666.9 ps), 46.1 ps at the typical and 45.7 ps at
+the fast, against 50 ps. The row was removed. Setup is met (+5.7 ps at
+the slow corner). Hold misses by 3.7 ps at the fast corner at 3 of
+21,794 endpoints, from ``scan_in[13]`` into ``u_walker1/scan_in[5]`` and
+its like, and by 0.3 ps at the slow corner into
+``u_fill_router.fill_valid[1]_reg/SI``; removal misses by 4.3 ps at the
+fast corner from ``rst_n`` into ``u_core_reset_sync.sync_q_reg`` (2
+endpoints). 25 pins are over the slew limit at the slow corner, 34 at
+the typical and 41 at the fast, worst ``_34437_/B`` at 0.3626 ns; their
+nets were not traced. The static drop is 1.42% of VDD (at ``u_walker3``)
+and 1.38% of VSS against 2.5%, and the routing, parasitics, corners,
+placement and constraint checks pass. DRC, LVS and the function checks
+were not run on this layout; the function checks on the same RTL ran in
+CI (section 5).
+
+The project's flat timing check (``python3 scripts/check_flat_timing.py
+--jobs 2 --threads 2``) read both levels with run 124's walker netlist
+and parasitics in each walker instance and ended ``FLAT TIMING FAIL``:
+setup -178.1 ps (TNS -3,968.6 ps) at 94 endpoints at the slow corner in
+the functional mode, not traced, with the walkers' interface paths down
+to -82.5 ps (``u_walker0/u_mshr.fetch_valid_q_reg`` into the fetch
+arbiter's spine register, and the same for each walker); hold -1.7 ps at
+5 endpoints at the fast corner in both modes; and 173 port budget and
+boundary skew figures missed, the skew up to -95.2 ps against 60 ps at
+``u_walker0``'s fetch group at the fast corner.
+
+7 Not run
+=========
+
+The ECO's cone database of run 127 was not routed, since its route
+needs about 25 GB and the top's detailed route held up to 39.8 GB of
+the machine's 47 GB. So the ECO's finish, its sign-off at both levels, its
+flat timing and the hand-off views were not run on the mended RTL. The
+top's sign-off was not run on the
+mended RTL in full: DRC, LVS, the function checks on the layout and the
+rest listed above were left out for time, and the flat setup paths
+were not traced. The walker with a fanout limit (run 126) was not
+routed.

@@ -145,9 +145,10 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 122 stw_walker   global route     +4.5      0.0       +12.1     0        n/a      n/a       n/a
 123 stw_walker   none             n/a       n/a       n/a       n/a      n/a      n/a       n/a
 124 stw_walker   sign-off         +5.1      0.0       +2.4      0        0        50,546    9,205
-125 hagfish_stw  global route     -8.2      -75.7     -18.9     0        n/a      n/a       n/a
+125 hagfish_stw  sign-off (part)  +5.7      0.0       -3.7      0        n/a      46,525    7,498
 126 stw_walker   global route     -11.2     -25.4     +6.6      0        n/a      n/a       n/a
 127 stw_walker   ECO cones        n/a       n/a       n/a       n/a      n/a      n/a       n/a
+128 both         flat timing      -178.1    -3,968.6  -1.7      n/a      n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -349,10 +350,12 @@ WNS and hold are the global route's. Run 123, the walker with a flow-only
 slew limit, was stopped by the same replacement before it gave a figure.
 Runs 124 to 127 were built again on the next machine: run 124 is the
 walker with that clock delay change, taken through the whole sign-off
-command, run 125 the top on its views, run 126 the walker with a
+command, run 125 the top on its views, routed to GDS and timed by a part
+of the sign-off command (DRC n/a: not run; the router ended with no
+violation), run 126 the walker with a
 flow-only fanout limit of 64 loads, stopped at global route, and run 127
-the ECO's cones in run 124's routed walker, proved and not routed
-(record 30).
+the ECO's cones in run 124's routed walker, proved and not routed, and
+run 128 flat timing across runs 125 and 124 (record 30).
 
 2 Records
 =========

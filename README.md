@@ -8,26 +8,28 @@ of 64-byte entries in host memory. Each of the four walker partitions
 walks in flight and caches 256 entries, and host reads leave on an AXI4
 read port. The design is built in the ASAP7 kit for a 1.0 GHz core clock.
 
-![Routed top level (run 94): the four walkers in mirrored pairs at the ends, the top's logic in the centre column, buses on M6 along the spine](runs/images/hagfish_stw_routed_run94.png)
+![Routed top level (run 125): the four walkers in mirrored pairs at the ends, the top's logic in the centre column, buses on M6 along the spine](runs/images/hagfish_stw_routed_run125.png)
 
 ## Targets and measured results
 
 The targets are the specification's. The walker's figures come from run
-108 (record 27): the walker built from synthesis by `make walker-final`
-with the flow of commit 9c6c66a and taken through the whole sign-off
-command. The top's come from run 94 (record 25), the top rebuilt on run
-87's walker views with the flow of commit 16de22b and timed by a part of
-the sign-off command (slack, electrical, clocks, drop, routing, LVS); run
-93 checked DRC on run 90's top, which has the same grid. The top's other
-checks (bench, mutants, coverage and the rest) come from one `make
-signoff` on a clean clone of commit af707ba (run 83, record 19). The top
-built again on run 108's walker (run 109) stopped at global route with
-setup -30.7 ps and hold -17.9 ps and was not routed. These runs were
-started by hand on the stages of `make`, not by one clean `make signoff`.
-Neither level is signed off. The walker has hold (-1.5 ps), slew and
-drop open. The top has hold, removal, slew, clock slew and the walker's
-verdict open. The SRAMs have typical-only views derated by 10%, so every
-timing and power figure is an estimate.
+124 (record 30): the walker built from synthesis on the mended RTL by
+`make walker-final` at commit b46eb86 and taken through the whole
+sign-off command. It is not signed off: the electrical check (slew) is
+open, 26 checks pass, and the clocks check failed on one item alone, its
+demand to drop the pending row for port register clock skew, which that
+run still carried and which is now gone. The top is not signed off on
+the mended RTL. Its layout figures come from run 125 (record 30), the
+top built on the mended RTL from its placement on run 124's early views
+to GDS on run 124's routed views, at commit b46eb86 and later commits
+that changed no flow file, and timed by a part of the sign-off command
+(slack, clocks, electrical, drop, routing, parasitics and the rest
+listed in record 30); DRC, LVS and the function checks were not run on
+it. Its hold and slew are open. The top's bench, mutant and coverage
+figures come from the sign-off command's function checks on the current
+RTL, run by CI.
+The SRAMs have typical-only views derated by 10%, so every timing and
+power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,19 +37,20 @@ timing and power figure is an estimate.
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 29.1, missed: in steady state at L = 100 a read slot is held 10 cycles longer than L (specification 14.3) | bench `+test=missbound` |
-| Setup, both modes, every corner | no negative slack | walker +5.6 ps, top +6.3 ps (sign-off, extracted); flat across both levels -87.2 ps at 19 endpoints on the top's side (runs 94 and 99) | runs 108, 94 and 102 |
-| Hold, removal, both modes | no negative slack | walker -1.5 ps (2 endpoints, a scan path in an MSHR line buffer); top -12.7 ps (11 endpoints, scan inputs into the walkers), removal -4.2 ps (2 endpoints, core reset synchronizer) | runs 108 and 94 |
-| Slew, capacitance and fanout | within the kit's limits | walker: 7 pins over the slew limit at the slow corner, none at the typical and fast; top: 23 pins over it at the slow corner (17 in run 90, 99 in run 83) | runs 108 and 94 |
-| SLVT share of cells | at most 28% | walker 6.6% (run 108), top 7.6% (run 81) | runs 108 and 81 |
+| Setup, both modes, every corner | no negative slack | walker +5.1 ps (sign-off, extracted); top +5.7 ps; flat across both levels -178.1 ps at 94 endpoints, not traced (runs 125 and 124) | runs 124 and 125 |
+| Hold, removal, both modes | no negative slack | walker +2.4 ps; top -3.7 ps (3 endpoints, scan inputs into the walkers) and removal -4.3 ps (2 endpoints, core reset synchronizer); flat -1.7 ps at 5 endpoints | runs 124 and 125 |
+| Slew, capacitance and fanout | within the kit's limits | walker: 23 pins over the slew limit at the slow corner, 20 at the typical and 33 at the fast, on three nets (up to 0.348 ns); top: 25 pins over it at the slow corner, 34 at the typical and 41 at the fast (up to 0.363 ns) | runs 124 and 125 |
+| Port register clock skew, every corner | within 50 ps of the mean register clock (sign-off limit) | walker 38.3 ps at the slow corner, 35.2 ps at the typical and 32.3 ps at the fast; top 47.6 ps at the slow corner (fill router registers), 46.1 ps at the typical, 45.7 ps at the fast | runs 124 and 125 |
+| SLVT share of cells | at most 28% | walker 7.7% (3,888 of 50,546), top 6.5% (3,002 of 46,525) | runs 124 and 125 |
 | Walker starting utilization | 54% | 54% | run 80 |
 | Plain channels between partitions | at most 12 um | 11.88 um | run 18 |
-| Static IR drop, walker share | at most 0.5% | 0.596% VDD at an SRAM clock buffer, 0.341% VSS, with the strap pair of record 24 built (0.58% and 0.53% at the walk state macro in run 99) | run 108 |
-| Static IR drop, top share | at most 2.5% | 1.43% VDD; with the walker's, 2.01% and 1.92% of 3% (run 90) | runs 90 and 94 |
-| Detailed route, DRC and LVS | no violation | walker: 0 after 7 passes, routing, DRC and LVS pass (run 108); top: 0 violations after the detailed route, routing and LVS pass (run 94), DRC clean in 368 of 1,840 windows on run 90 (2,051 markers in run 83) | runs 108, 93 and 94 |
-| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 40,630 synthesized, 47,363 placed | run 108 |
-| Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys), 44,992 routed | runs 81 and 94 |
-| Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 20 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | runs 108 and 83 |
-| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.7% and 99.3% | runs 108 and 83, and CI |
+| Static IR drop, walker share | at most 0.5% | 0.498% VDD at an SRAM clock buffer, 0.299% VSS | run 124 |
+| Static IR drop, top share | at most 2.5% | 1.42% VDD at u_walker3, 1.38% VSS (run 125); with the walker's, 2.01% and 1.92% of 3% (run 90) | runs 125 and 90 |
+| Detailed route, DRC and LVS | no violation | walker: 0 violations after the router's ninth iteration, routing, DRC and LVS pass (run 124); top: 0 violations after the router's iteration 17 (run 125), routing check pass; DRC and LVS not run on the mended RTL (run 94, before the mends: LVS pass, DRC clean in 368 of 1,840 windows on run 90) | runs 124, 125, 93 and 94 |
+| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 40,769 synthesized, 50,546 placed | run 124 |
+| Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys, run 81), 46,525 placed (run 125) | runs 81 and 125 |
+| Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 18 of 20 on the control signals, one more proved equivalent (walker); 29 of 30, and 15 of 20 on the control signals (top) | run 124, and CI on b46eb86 (top) |
+| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.4% and 98.9% | run 124, and CI on b46eb86 (top) |
 | CI time | 20 minutes | at most 14 min on a clean clone of 7220046 with an empty HOME, on the current machine; about 18 min on fe7db34 beside a detailed route at 10 threads | `.ci/run` |
 
 ## RTL freeze
@@ -85,78 +88,77 @@ in run 109). The walker's last RTL change is 27f4467 and the top's 2aed38f.
 Closed: the specification, the interface description and the design review
 table (`doc/`); the reference model and the self-checking bench, which
 meets the three throughput and latency targets, with coverage and mutants
-in CI; the full-size RTL of both levels, frozen; constraints for both
+in CI; the full-size RTL of both levels, frozen, with the two mends of
+27f4467 and the fill router change of 2aed38f; constraints for both
 modes; `make signoff`, which ran in one piece from a clean checkout at
-both levels in both modes (record 19); the walker's placement, grid,
-DRC, LVS, equivalence, rtl, crossings, structure, macros, power,
-gate-level simulation, mutants, coverage, port register skew and
-constraint checks, and its clocks (run 108); the top's DRC (run 93), routing and LVS (run 94), and its crossings,
-structure, equivalence, macros, power, gate-level simulation, bench,
-mutants, coverage and constraint checks (run 83) and its static drop (run
-79); and the project's own checks (floorplan and scan targets, supply
-sources, SLVT share, scan shift simulation, four-state reset, flat
-timing), each seen to fail on a bad input, all passing on both final
-databases of record 19 except flat timing; on the later runs flat timing
-(run 102, failing), the scan shift simulation on run 99 and the SLVT share
-on run 108 (passing), have run. The scan shift simulation also asserts the test control timing
-that the walker's flow-only multicycle on `scan_en` and `test_mode`
-assumes.
+both levels in both modes on the RTL of record 19; on the mended RTL, 26
+of the walker's 28 sign-off checks (run 124: slack, drop, DRC, LVS,
+equivalence, rtl, gate-level simulation, bench, mutants, coverage and the
+rest), and its port register clock skew and clock slew, which pass every
+item of the clocks check; the top's design, bench, mutant and coverage
+checks on the mended RTL (CI); and the project's own checks
+(floorplan and scan targets, supply sources, SLVT share, scan shift
+simulation, four-state reset, flat timing), each seen to fail on a bad
+input. On run 124 the walker's SLVT share, scan shift simulation and
+floorplan and scan targets pass. The scan shift simulation also asserts
+the test control timing that the walker's flow-only multicycle on
+`scan_en` and `test_mode` assumes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Walker hold (run 108): -1.5 ps at 2 endpoints, a scan path inside one
-  MSHR line buffer, left by the global route's repair at +3.9 ps; setup
-  +5.6 ps.
-- Walker slew (run 108): 7 pins over the limit at the slow corner (up to
-  0.350 ns), none at the typical and fast corners.
-- Each of the two needs cells added on the routed walker. The route
-  repair (`WALKER_ROUTE_REPAIR=1`) falls back to a full route in the kept
-  guides after DRT-1231 and stays off by default (record 25). A detailed
-  route of the routed walker with nothing changed stops at DRT-1231 too
-  (run 110, record 27), so the stop comes from routing a finished route
-  in a new session.
-- Walker IR drop (run 108): VDD 0.596% against its 0.5% share, at a
-  BUFx12f that drives an SRAM clock pin in the top row; VSS 0.341% meets
-  it. The strap pair over the walk state macro is built, and the macro is
-  no longer the worst point.
-- Top on run 108's walker (run 109): stopped at global route with setup
-  -30.7 ps and hold -17.9 ps, both at the registers behind the AXI read
-  inputs, whose port window counts from a reference register with the 5%
-  derates acting on about 750 ps of clock insertion (record 27).
-- Top (run 94): hold -12.7 ps at 11 scan input paths into the walkers,
-  removal -4.2 ps at the core reset synchronizer, 23 pins over the slew
-  limit and one synchronizer clock pin at 98.6 ps against 60 ps. The
-  functional mode's setup check from the scan inputs, which left the hold
-  repair no room, is now a setup-only false path with its proof in the
-  SDC. The top's route repair stage (`TOP_ROUTE_REPAIR=1`) buffered the
-  clock pin and added 154 hold and 55 slew buffers on run 94 (run 100,
-  record 26); its incremental route stopped at DRT-1231 on a scan enable
-  pin, and the full route that followed ended with no violation but with
-  open nets, so the database was not saved.
+- Walker slew (run 124): 23 pins over the 0.32 ns limit at the slow
+  corner, 20 at the typical and 33 at the fast, on three nets: `net7011`
+  (42 loads, up to 0.348 ns), `net5570` (97 loads in a box of 35 by 10
+  um, up to 0.341 ns) and the output of `u_cache.u_s5_key.q[238]_reg`
+  into a corridor repeater (0.347 ns). The wire, not the driver, sets
+  these slews, and the flow's global route estimate reads them far lower
+  (227.7 ps for `net5570`), inside its 20% margin. A flow-only fanout
+  limit of 64 loads would split `net5570` but not the other two, and
+  cost 15 ps of setup at global route (run 126), so it was not adopted
+  (record 30).
 - The top's `levels` check stays open while the walker is open.
-- Flat timing across both levels (run 102, on runs 94 and 99): setup
-  -87.2 ps at 19 endpoints on the top's side in the functional mode, hold
-  met in both modes. Under the walker port budgets of
-  [doc/integration.rst](doc/integration.rst) section 3.2, 10 late and
-  3,415 early figures are missed, and boundary skew between registers
-  reaches -72.1 ps against 60 ps. The shift sessions now clock every
-  walker register (run 97, record 26).
+- The top on the mended RTL (run 125, record 30): routed to GDS with no
+  router violation on run 124's views, and timed by a part of the
+  sign-off command. Hold misses by 3.7 ps at 3 endpoints from the scan
+  inputs into the walkers' scan inputs, removal by 4.3 ps into the core
+  reset synchronizer, and 25 to 41 pins per corner are over the slew
+  limit (up to 0.363 ns). Its clocks, drop and routing checks pass; its
+  DRC, LVS, function and other checks were not run on this layout.
+- Flat timing across both levels (runs 125 and 124): setup -178.1 ps at
+  94 endpoints at the slow corner, not traced, with the walkers'
+  interface paths down to -82.5 ps (each walker's `fetch_valid` into the
+  fetch arbiter); hold -1.7 ps at 5 endpoints; port budgets and boundary
+  skew (up to 95.2 ps against 60 ps) missed at 173 figures.
 - The RVT XOR and XNOR cells lose a fast-corner arc in the flow's
   two-corner timing (STA-1111), so the flow can read their hold up to 5.8
-  ps better than sign-off (record 21 section 8); they stay until the next
-  synthesis.
+  ps better than sign-off (record 21 section 8).
 - Cell counts are well above the plan's estimates (record 01).
-- The late ECO (generation compare): its stage (`flow/eco.mk`) copies the
-  new cones into run 87's routed walker, changing 1.92% of its instances,
-  and proves the whole walker equal to the patched synthesis (record 23).
-  On run 108's rebuilt walker it changes 1.96% and its cones prove equal
-  (run 111, record 27).
-  Its detailed route did not converge: the incremental route stopped at
-  DRT-1231 and the full route in the kept guides stood at 16 violations
-  for three passes and was stopped (run 101, record 26). Its finish,
-  sign-off at both levels (`signoff/stw_walker_eco.toml`,
-  `signoff/hagfish_stw_eco.toml`), flat timing and hand-off views have
-  not been run.
+- The late ECO (generation compare): its patches apply exactly to the
+  mended RTL (`make eco-source`), and its stage (`flow/eco.mk`) copies
+  the new cones into run 124's routed walker, changing 923 of 50,554
+  instances (1.83%), and proves the whole walker equal to the patched
+  synthesis (run 127, record 30). The cone database has not been routed
+  on the mended RTL; on earlier walkers its route did not converge (run
+  101, record 26). Its finish, sign-off at both levels
+  (`signoff/stw_walker_eco.toml`, `signoff/hagfish_stw_eco.toml`), flat
+  timing and hand-off views have not been run on the mended RTL.
+- The sign-off command's mutant check stopped once in a CI run of the
+  top's function checks (commit b46eb86) with `prlimit: failed to
+  execute .../test=config.sh: Text file busy`, before any mutant ran; the
+  same checks run again on the same clone passed (record 30). CI has no
+  retry, so a repeat of that error fails it.
+
+### Route repair stages not used by the current layout
+
+Two stages add hold and slew buffers and port register clock delays on a
+routed database and route the changed nets again: `WALKER_ROUTE_REPAIR=1`
+in `flow/walker.mk` and `TOP_ROUTE_REPAIR=1` in `flow/top.mk`, both
+through `flow/common/route_eco.tcl` and `flow/common/route_eco_route.tcl`.
+Both are off by default, and neither `make signoff` nor CI runs them. The
+walker's stage last ran at commit 937bb03 (run 95) and the top's at
+commit f290144 (run 100); neither ended with a routed database, since
+the incremental route stopped at DRT-1231 (records 25 and 26). The ECO's
+route (`flow/eco.mk`) uses the second script with a full route of its own.
 
 ## Layout of the repository
 
@@ -189,8 +191,8 @@ the installed `signoff` command, which the project configures in
 | `make test` | The landing checks, as CI runs them (`.ci/run`) |
 | `make walker-place` | Walker synthesis, floorplan and global placement |
 | `make top-place` | Top synthesis, floorplan and global placement |
-| `make walker-final` | Walker through clock tree, detailed route, threshold voltage ECO, fill and GDS (about 1 h 45 min at 12 threads, 25 GB) |
-| `make top-final` | Top through clock tree, detailed route, threshold voltage ECO, fill and GDS on the routed walker's views (the detailed route needs about 38 GB at 10 threads, and nothing large beside it) |
+| `make walker-final` | Walker through clock tree, detailed route, threshold voltage ECO, fill and GDS (2 h 8 min from synthesis at 12 threads in run 119, 92 min of it in the detailed route, peak 24.8 GB; 2 h 57 min at 8 threads beside other runs in run 124) |
+| `make top-final` | Top through clock tree, detailed route, threshold voltage ECO, fill and GDS on the routed walker's views (the detailed route needs about 40 GB at 10 threads, and nothing large beside it; 1 h 20 min in run 125) |
 | `make top-image-routed` | Picture of the final top with its wires |
 | `make walker-views-final` | The routed walker's LEF and Liberty for each corner, one corner per session |
 | `make walker-image-routed` | Picture of the final walker with its wires |
