@@ -298,6 +298,8 @@ The findings are listed in the following table.
        nothing changed, also stopped at DRT-1231 on an SE pin (run 110,
        record 27), so the stop comes from the router reading a finished
        route in a new session, not from the added cells.
+       On the mended RTL the cones in run 124's routed walker (run 127,
+       1.83% of instances) prove equal and were not routed (record 30).
    * - R19
      - A generation compare on the S8 request would lengthen the longest
        S8 path.
@@ -318,4 +320,6 @@ The findings are listed in the following table.
      - Minor
      - The frozen walker is closed first, and the ECO stage finds its
        objects by query.
-     - Open: the ECO stage is not written.
+     - Open: the stage (``flow/eco.mk``) finds the cones by query and ran
+       on run 124's routed walker (run 127, record 30), but the frozen
+       walker is not closed: its slew is open (run 124).
