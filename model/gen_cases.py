@@ -21,6 +21,8 @@
 #   F flow profile table header   flow used by L records
 #   L tag flow                 lookup of a flow
 #   L tag profile table header lookup given in full
+#   Q tag count flow action    count lookups (decimal) of a flow, tags from tag
+#                              up, each expecting action
 #   E tag action               expected action
 #   N tag action               action under the configuration after the events
 #   A tag action               another action that is also accepted
@@ -32,6 +34,9 @@
 #                              (decimal, default 1000) clk cycles of its
 #                              setup phase
 #     idle cycles              wait cycles (decimal) before the next event
+#     rate delay cycles least  at least least lookups accepted in the cycles
+#                              clk cycles that start delay cycles after the
+#                              event before has ended (all decimal)
 #     read addr data           APB read, data expected
 #     flush cycles             FLUSH set, then read as 1, then as 0 within
 #                              cycles (decimal) and only once every read
@@ -224,6 +229,14 @@ class Run:
             if action != expect and action != new:
                 self.emit("A %04x %032x" % (tag, action))
         return tag
+
+    def stream(self, flow, count):
+        """Lookups of one flow under one expected action, the tags starting
+        again at 1 where they would run past ffff."""
+        if self.next_tag + count > 0x10000:
+            self.next_tag = 1
+        self.emit("Q %04x %d %x %032x" % (self.next_tag, count, flow, self.expected(flow)))
+        self.next_tag += count
 
     def lookup_with_errors(self, flow):
         """Lookup whose host reads may hit an injected error on any line."""
@@ -1136,6 +1149,81 @@ def gen_flushstall():
 
 
 # ----------------------------------------------------------------------------
+# configrate: configuration writes in a stream of cached lookups
+# ----------------------------------------------------------------------------
+
+# Single writes in the stream, and writes in each phase of it. A phase
+# holds at most 32,768 lookups, so that the tags of two phases in a row
+# never meet.
+RATE_WRITES = 200
+RATE_PHASE_WRITES = 20
+
+
+def gen_configrate():
+    run = Run("configrate", 1515)
+    run.phase("setup")
+    run.standard_setup(profiles=(0,))
+    chain = [90, 97, 104, 111]
+    for table in chain:
+        run.set_descriptor(table, table_base(table), 9, 0)
+    run.set_descriptor(5, table_base(5), 3, 1)
+    flow = run.chain_flow(0, chain)
+    probes = [run.flow(0, 5, run.random_header()) for _ in range(4)]
+
+    # Every partition reads and caches the four entries of the chain
+    run.phase("warm", gap=2, latency=20, jitter=40)
+    for _ in range(16):
+        run.lookup(flow)
+    for line in run.lines_of(flow):
+        run.reads(line, model.PARTITIONS, model.PARTITIONS)
+
+    # Descriptor writes of table 5 and miss action writes of index 1, in
+    # turn, which the chain never reads
+    expect = run.expected(flow)
+    writes = []
+    for number in range(RATE_WRITES):
+        if number % 2 == 0:
+            miss = model.decode_descriptor(run.config.descriptors[5])["miss"]
+            miss = (miss + 1 + run.rng.randrange(15)) % model.MISS_COUNT
+            value = model.encode_descriptor(table_base(5), 3, miss)
+            pair = model.descriptor_writes(5, value)
+        else:
+            pair = model.miss_writes(1, model.end_action(run.random_payload()))
+        writes.append(pair)
+        for address, data in pair:
+            run.config.write(address, data)
+
+    # The stream runs on from phase to phase without a drain. Each write
+    # falls at a random cycle, and the 1,000 cycles from 300 cycles after it
+    # ends must take a lookup in every cycle. Every lookup hits the cache.
+    assert run.expected(flow) == expect
+    for first in range(0, RATE_WRITES, RATE_PHASE_WRITES):
+        group = writes[first:first + RATE_PHASE_WRITES]
+        lead = 400 if first == 0 else 0
+        last = first + RATE_PHASE_WRITES >= RATE_WRITES
+        run.phase("stream_%d" % (first // RATE_PHASE_WRITES), latency=20, jitter=40, drain=int(last))
+        run.stream(flow, lead + 1500 * len(group))
+        for pair in group:
+            run.event(lead, "idle", "%d" % run.rng.randrange(40))
+            for address, data in pair:
+                run.event(lead, "write", "%03x" % address, "%08x" % data)
+            run.event(lead, "rate", "300", "1000", "1000")
+        run.reads(None, 0, 0)
+
+    # The last descriptor, then the last miss action 1, in use
+    run.phase("descriptor_after")
+    for probe in probes:
+        run.lookup(probe)
+    run.phase("miss_after")
+    run.set_descriptor(5, table_base(5), 3, 1)
+    for probe in probes:
+        run.lookup(probe)
+    run.lookup(flow)
+    run.counters()
+    run.save()
+
+
+# ----------------------------------------------------------------------------
 # corereset: core reset in traffic, then the block as after power-up
 # ----------------------------------------------------------------------------
 
@@ -1314,6 +1402,7 @@ GENERATORS = {
     "config": gen_config,
     "flush": gen_flush,
     "flushstall": gen_flushstall,
+    "configrate": gen_configrate,
     "corereset": gen_corereset,
     "apbreset": gen_apbreset,
     "random_1": lambda: gen_random(1),

@@ -411,6 +411,7 @@ module stw_tb;
       "N": return "hh";
       "A": return "hh";
       "H": return "wdw";
+      "Q": return "hdhh";
       default: return "?";
     endcase
   endfunction
@@ -722,6 +723,9 @@ module stw_tb;
   // edge of apb_psel that starts the setup phase.
   localparam int EVENT_WRITE_CYCLES = 1000;
 
+  logic [11:0] last_write_address = '0;
+  logic [31:0] last_write_data = '0;
+
   task automatic bounded_write(input logic [11:0] address, input logic [31:0] data, input longint limit);
     longint setup_cycle;
     bit     ended;
@@ -747,8 +751,47 @@ module stw_tb;
         end
       end
     join
+    last_write_address = address;
+    last_write_data = data;
     $display("phase %s: write of %08x to %03x ended %0d clk cycles after its setup phase, %0d results waiting",
              phase_name, data, address, cycle - setup_cycle, u_result.pending);
+  endtask
+
+  function automatic string register_name(input logic [11:0] address);
+    string word;
+    word = address[2] ? "high" : "low";
+    if (address >= 12'h400) begin
+      return $sformatf("descriptor %0d, %s word", address[9:3], word);
+    end
+    if (address >= 12'h200 && address < 12'h280) begin
+      return $sformatf("miss action %0d, %s word", address[6:3], word);
+    end
+    return "register";
+  endfunction
+
+  // Lookups accepted in a window that opens delay cycles after the end of
+  // the event before, normally a configuration write
+  task automatic rate_event(input longint delay, input longint length, input longint least);
+    longint end_cycle;
+    longint start_count;
+    longint count;
+    string  write_text;
+    end_cycle = cycle;
+    write_text = $sformatf("the write of %08x to %03x (%s), which ended at cycle %0d", last_write_data,
+                           last_write_address, register_name(last_write_address), end_cycle);
+    repeat (delay) @(negedge clk);
+    start_count = u_lookup.accepted_total;
+    repeat (length) @(negedge clk);
+    count = u_lookup.accepted_total - start_count;
+    if (u_lookup.outstanding() == 0) begin
+      fail("case file: the lookups ran out before the rate window ended");
+    end
+    $display("phase %s: %0d lookups accepted in %0d cycles from %0d cycles after %s", phase_name, count,
+             length, delay, write_text);
+    if (count < least) begin
+      fail($sformatf("%0d lookups accepted in %0d cycles from %0d cycles after %s, at least %0d due", count,
+                     length, delay, write_text, least));
+    end
   endtask
 
   function automatic int argument_count(input string text);
@@ -787,6 +830,8 @@ module stw_tb;
                         limit);
         end
         "idle": repeat (argument(records[index].text, 0, 1)) @(negedge clk);
+        "rate": rate_event(argument(records[index].text, 0, 1), argument(records[index].text, 1, 1),
+                           argument(records[index].text, 2, 1));
         "read": apb_check(12'(argument(records[index].text, 0, 0)),
                           32'(argument(records[index].text, 1, 0)));
         "flush": flush_event(argument(records[index].text, 0, 1));
@@ -964,6 +1009,14 @@ module stw_tb;
         "E": u_result.define(tag, phase, records[index].wide[127:0]);
         "N": u_result.define_new(tag, records[index].wide[127:0]);
         "A": u_result.define_alternative(tag, records[index].wide[127:0]);
+        "Q": begin
+          if (tag + records[index].number[1] > 32'h10000) begin
+            fail($sformatf("%s:%0d: tags run past ffff", case_path, records[index].line));
+          end
+          for (int offset = 0; offset < records[index].number[1]; offset++) begin
+            u_result.define(tag + offset, phase, records[index].wide[127:0]);
+          end
+        end
         default: ;
       endcase
     end
@@ -984,6 +1037,19 @@ module stw_tb;
                         7'(records[index].number[2]), records[index].wide);
         end
         lookups++;
+      end
+      if (records[index].kind == "Q") begin
+        longint flow;
+        flow = records[index].number[2];
+        if (!flow_header.exists(flow)) begin
+          fail($sformatf("%s:%0d: flow %0x not defined", case_path, records[index].line, flow));
+        end
+        for (int offset = 0; offset < records[index].number[1]; offset++) begin
+          tags.push_back(int'(records[index].number[0]) + offset);
+          u_lookup.push(16'(records[index].number[0] + offset), flow_profile[flow], flow_table[flow],
+                        flow_header[flow]);
+          lookups++;
+        end
       end
     end
 
