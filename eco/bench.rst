@@ -13,8 +13,10 @@ Generation compare: bench and cases
 The generation compare makes a cached entry count only when its stored
 generation equals the generation that the step read from the table's
 descriptor. The bench side of the change is delivered as
-``eco/bench.patch``, which applies to main at ec3da98 with ``patch -p1 -F0``
-at the root of the repository. The frozen model, testbench, cases and
+``eco/bench.patch``, which applies to main at 116883c with ``patch -p1 -F0``
+at the root of the repository. It was first made against ec3da98 and was
+made again on the bench case ``configrate`` of commit 116883c, with the same
+content apart from that case. The frozen model, testbench, cases and
 configuration on this branch are left as they are, so the frozen design is
 still tested as frozen until the patch is applied together with the RTL
 change.
@@ -29,7 +31,7 @@ File                          Change
                               ``EntryCache``, ``serial_reads``, the new
                               ``LineBuffers`` and ``outcomes_across_update``
 ``model/gen_cases.py``        Three new cases, written with the switch on. The
-                              thirteen case files of main come out byte for
+                              fourteen case files of main come out byte for
                               byte as before.
 ``tests/test_model.py``       Nine tests of the new rules (class
                               ``GenerationTest``)
@@ -119,7 +121,8 @@ alone (section 5).
 ============
 
 Sign-off allows twelve bench runs, and the frozen bench uses all twelve,
-with ``flush`` and ``flushstall`` already in one run.
+with ``config`` and ``configrate`` already in one run and ``flush`` and
+``flushstall`` in another.
 ``+test=corereset`` and ``+test=apbreset`` therefore share one run
 (``+test=corereset,apbreset``). The three new cases share the twelfth
 (``+test=generation_update,generation_order,generation_edges``). The same
