@@ -82,7 +82,7 @@
       "+test=joins",
       "+test=errors",
       "+test=backpressure",
-      "+test=config",
+      "+test=config,configrate",
       "+test=flush,flushstall",
       "+test=corereset,apbreset",
       "+test=random +seed=1",

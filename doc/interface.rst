@@ -437,7 +437,7 @@ config_ready    out   1     Reset sweep has ended
 =============== ===== ===== ===================================================
 
 Each valid and each credit is a one-cycle pulse. After a reset the top
-holds 4 credits for each walker's new-walk queue, and each walker holds 8
+holds 5 credits for each walker's new-walk queue, and each walker holds 8
 result credits and 2 fetch credits. The top sends a new configuration
 command only after every walker has returned ``config_done`` for the last
 one.

@@ -144,8 +144,8 @@ bit are held in registers, because the picker needs them in the first stage.
 -----------------------------
 
 Each walker issues at most one step per cycle, and the picker owns all issue
-slots. New walks wait in a queue of four entries at the dispatch pins. The
-dispatcher holds four credits for each walker, and the walker returns one
+slots. New walks wait in a queue of five entries at the dispatch pins. The
+dispatcher holds five credits for each walker, and the walker returns one
 (``dispatch_credit``) as each entry leaves the queue. A new walk leaves the
 queue only while a context is free.
 
@@ -166,6 +166,15 @@ that writes its key, and it takes the key from the queue.
 Ready walks go before new walks. A slot taken by a configuration command or
 a fill therefore delays one ready walk by one cycle, and it is paid back
 from the share of the slots that new walks would have used.
+
+Such a delay can leave the free slots of a walker grouped. Every step comes
+back ready exactly 9 cycles after the last and goes ahead of new walks, so
+walks that start in consecutive cycles keep their steps in consecutive
+cycles. With four-table chains at full rate, the free slots of a walker can
+then come three in consecutive cycles every 12 cycles, and that pattern
+lasts for as long as the traffic does. The queue holds the new walks that
+arrive between two such groups, and the walker starts three walks in each
+group (section 14.2).
 
 3.4 Step pipeline
 -----------------
@@ -483,7 +492,7 @@ Unit                  Work
 ===================== ========================================================
 ``stw_match_definer`` Registers the lookup. Holds the eight profiles. Builds
                       the key in two stages.
-``stw_dispatcher``    Holds four credits for each walker's new-walk queue.
+``stw_dispatcher``    Holds five credits for each walker's new-walk queue.
                       Sends each lookup round robin to a walker with a
                       credit. Drives the shared key bus.
 ``stw_result_return`` Holds one eight-entry result FIFO for each walker, on
@@ -889,9 +898,17 @@ started one cycle in four fall into separate slots and no step waits.
 
 A walk of four steps holds its context for about 40 cycles, so at a quarter
 of a lookup per cycle about 10 of the 64 contexts of each walker are in use.
-The four queue credits cover a credit loop of up to 16 cycles, and the eight
-result credits a loop of up to 32 cycles, at that rate. Both loops are a few
-registers long.
+A queue credit is spent in the cycle after its lookup is accepted and comes
+back after its walk leaves the queue. At one lookup per cycle each walker
+receives every fourth lookup, and about one walk of each walker is on its
+way from the pins to its queue, or its credit on the way back, at any time.
+When the free slots of a walker come spread, one in four cycles, at most one
+more walk waits in its queue. When they come grouped (section 3.3), up to
+three walks wait in its queue before each group. ``lookup_ready`` needs two
+free credits across the four walkers. The grouped case therefore needs
+about 1 + 3 + 2 / 4 credits for each walker, and the five that each walker
+holds cover it. The eight result credits cover a loop of up to 32 cycles at
+that rate. That loop is a few registers long.
 
 14.3 Throughput on cache misses
 -------------------------------
@@ -906,8 +923,11 @@ walker therefore keeps ``MSHR_COUNT`` x L / (L + 10) reads outstanding at
 the port, and the block completes 4 x ``MSHR_COUNT`` x L / (L + 10) entry
 fetches per host read latency. With ``MSHR_COUNT`` = 8 and L = 100 this is
 29.1, short of the target of 4 x ``MSHR_COUNT`` = 32. The bench measures
-29.1 in steady state (``+test=missbound``, a window of 4,000 cycles after
-2,000 cycles of warm-up). A slot held until the last replay, about 16 cycles
+28.6 in steady state (``+test=missbound``, a window of 4,000 cycles after
+2,000 cycles of warm-up). The difference is the time in which a freed read
+slot waits for the next step that reaches S8 with a miss. Every waiting
+walk is woken when a slot frees, and its step reaches S8 about 9 cycles
+later. A slot held until the last replay, about 16 cycles
 after the landing, would give only 32 x 100 / 126 = 25.4.
 
 The read address channel takes at most one read per cycle, so a larger
@@ -933,14 +953,14 @@ Register group                               Flip-flops
 ============================================ ==========
 Line buffer data, 20 x 512                   10,240
 Line buffer state, 20 x about 50             1,000
-Dispatch register and queue, 5 x 280         1,400
+Dispatch register and queue, 6 x 280         1,680
 Key carried from S2 to S7, 5 x 256           1,280
 Miss table, 16 x 64                          1,024
 Current table, ready and busy, 64 x 9        576
 Fill register                                519
 LRU bits                                     128
 Other pipeline and port registers, about     1,500
-Total, about                                 17,700
+Total, about                                 18,000
 ============================================ ==========
 
 Raising ``MSHR_COUNT`` by one adds a read slot and a line buffer, which is

@@ -431,7 +431,7 @@ def gen_workload():
 # ----------------------------------------------------------------------------
 
 # Stated steady-state figure in tenths of a host read per host latency
-MISSBOUND_TENTHS = 291
+MISSBOUND_TENTHS = 286
 
 
 def gen_missbound():

@@ -21,7 +21,7 @@ package stw_pkg;
   localparam int CONTEXT_COUNT = 64;
   localparam int TABLE_COUNT   = 128;
   localparam int MAX_TABLES    = 8;
-  localparam int QUEUE_DEPTH   = 4;
+  localparam int QUEUE_DEPTH   = 5;
   localparam int RESULT_DEPTH  = 8;
   localparam int FETCH_DEPTH   = 2;
 

@@ -36,7 +36,7 @@ power figure is an estimate.
 | Lookups with every entry cached, four-table chains | at least 1000 per 1000 cycles | 1000 | bench `+test=workload` |
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
-| Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 29.1, missed: in steady state at L = 100 a read slot is held 10 cycles longer than L (specification 14.3) | bench `+test=missbound` |
+| Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 28.6, missed: in steady state at L = 100 a read slot is held 10 cycles longer than L, and a freed slot waits for the next step that misses (specification 14.3) | bench `+test=missbound` |
 | Setup, both modes, every corner | no negative slack | walker +5.1 ps (sign-off, extracted); top +5.7 ps; flat across both levels -178.1 ps at 94 endpoints, not traced (runs 125 and 124) | runs 124 and 125 |
 | Hold, removal, both modes | no negative slack | walker +2.4 ps; top -3.7 ps (3 endpoints, scan inputs into the walkers) and removal -4.3 ps (2 endpoints, core reset synchronizer); flat -1.7 ps at 5 endpoints | runs 124 and 125 |
 | Slew, capacitance and fanout | within the kit's limits | walker: 23 pins over the slew limit at the slow corner, 20 at the typical and 33 at the fast, on three nets (up to 0.348 ns); top: 25 pins over it at the slow corner, 34 at the typical and 41 at the fast (up to 0.363 ns) | runs 124 and 125 |
