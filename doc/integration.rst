@@ -222,11 +222,16 @@ Scan in          The top keeps 5.3 ps of setup margin, and 15 of the 32 scan
                  flops at -14.7 ps of hold with no room for a hold buffer.
 ================ ===============================================================
 
-Note that the budgets bound delay only. The walker's sign-off drives every
-input with a BUFx4 at its pin, while the top's last nets take up to 298 ps
-at the slow corner (157 ps on ``config_valid``). The slower edge costs the
-walker's input cells up to 96 ps on the valid paths in flat timing, so a
-transition bound for the spine's last nets belongs in the budgets as well.
+Every walker input also has a transition bound of 200 ps at its pin, which
+the top's last nets must meet. The walker's sign-off drives each input with
+a BUFx4, whose edge is far faster, so the bound is carried by the views. The
+slow and typical views are written with a 200 ps transition at every data
+input, which adds 26 to 70 ps (56 ps on average) to their setup figures, and
+every input pin of the views but ``clk`` carries it as ``max_transition``,
+which the top's repair and slew check hold the last nets to. The fast view
+keeps ideal edges, since hold closes at the fast corner and a slower edge
+would relax it. Without the bound, the top's last nets delivered edges of
+up to 960 ps into the walkers' first cells, which the views did not see.
 
 The budgets stand in ``signoff/stw_walker.toml`` and in the walker's SDC.
 With them, flat timing on runs 87 and 90 misses no setup budget, and the

@@ -51,9 +51,34 @@ if {[info exists ::env(WALKER_SPEF)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Spine edge bound. The top holds its last nets into the walker to this
+# transition, so the setup views take it at every data input and their arcs
+# include the slower edge in the walker's first cells. The fast view keeps
+# ideal edges, because hold closes at the fast corner and a slower edge
+# would relax it.
+set pin_transition 200.0
+if {$corner ne "fast"} {
+  set_input_transition $pin_transition [all_inputs -no_clocks]
+}
+
 # Views
 set view $::env(OUT)/stw_walker_$corner.lib
 write_timing_model -library_name stw_walker_$corner $view
+
+# The bound as a limit on every input pin but the clock, for the top's
+# repair and its slew check
+set handle [open $view]
+set text [read $handle]
+close $handle
+set count [regsub -all {(pin\("(?!clk")[^"]+"\) \{\s*direction : input;)} $text \
+  "\\1\n      max_transition : $pin_transition;" text]
+if {$count == 0} {
+  error "abstract: no input pin in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
+puts "abstract: max_transition $pin_transition ps on $count input pins"
 
 # ----------------------------------------------------------------------------
 # Insertion delay for the top's clock tree
