@@ -13,9 +13,9 @@ Generation compare: bench and cases
 The generation compare makes a cached entry count only when its stored
 generation equals the generation that the step read from the table's
 descriptor. The bench side of the change is delivered as
-``eco/bench.patch``, which applies to main at 116883c with ``patch -p1 -F0``
-at the root of the repository. It was first made against ec3da98 and was
-made again on the bench case ``configrate`` of commit 116883c, with the same
+``eco/bench.patch``, which applies to main with ``patch -p1 -F0`` at the
+root of the repository. It was first made against ec3da98 and was made
+again on the bench case ``configrate`` of commit 73442a2, with the same
 content apart from that case. The frozen model, testbench, cases and
 configuration on this branch are left as they are, so the frozen design is
 still tested as frozen until the patch is applied together with the RTL
@@ -247,6 +247,19 @@ The generation run gives the following figures.
 
 Coverage, mutants and gate-level simulation were not run, and no fault was
 put back into the RTL change to see the new cases fail on it.
+
+5.4 On five queue credits
+-------------------------
+
+``make eco-source`` was run again on commit 8819107, whose walker has five
+new-walk queue entries and credits, with the patch made again on the case
+``configrate``. All three patches applied without offset or fuzz. ``signoff
+run signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` then
+passed, the bench with 15 of 15 items, ``config,configrate`` included. The
+workload figures were 1,000 lookups per 1,000 cycles, 18 cycles per hit
+lookup and 9 per step, and the miss-bound figure 28.6 host reads per
+latency (286 tenths), as on the frozen walker. The top's ECO configuration
+was not run on that commit.
 
 6 Assumptions
 =============
