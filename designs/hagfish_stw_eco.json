@@ -78,8 +78,8 @@
     "plusargs": [
       "+test=workload",
       "+test=missbound",
-      "+test=chains",
-      "+test=joins",
+      "+test=chains,cachedinvalid",
+      "+test=joins,joinstall",
       "+test=errors",
       "+test=backpressure",
       "+test=config,configrate",

@@ -67,8 +67,8 @@
     "plusargs": [
       "+test=workload",
       "+test=missbound",
-      "+test=chains",
-      "+test=joins",
+      "+test=chains,cachedinvalid",
+      "+test=joins,joinstall",
       "+test=errors",
       "+test=backpressure",
       "+test=config,configrate",

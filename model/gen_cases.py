@@ -587,6 +587,66 @@ def gen_chains():
 
 
 # ----------------------------------------------------------------------------
+# cachedinvalid: entries with the valid bit clear, read and then cached
+# ----------------------------------------------------------------------------
+
+def cleared_flow(run, profile, tables, used_sets):
+    """Flow whose last table holds its own key with the valid bit clear,
+    reached by entry jumps through the tables before it. Every line is
+    free and in a cache set of its own."""
+    while True:
+        header = run.random_header()
+        key = run.config.key(profile, header)
+        places = []
+        for table in tables:
+            descriptor = run.config.descriptors[table]
+            bucket = model.bucket_of(key, table, model.decode_descriptor(descriptor)["size"])
+            places.append((model.entry_line(descriptor, key, table), model.cache_set(bucket, table)))
+        lines = [line for line, _ in places]
+        sets = [cache_set for _, cache_set in places]
+        if (len(set(lines)) == len(lines) and len(set(sets)) == len(sets)
+                and not any(line in run.memory for line in lines)
+                and not any(cache_set in used_sets for cache_set in sets)):
+            break
+    used_sets.update(sets)
+    for index, (line, _) in enumerate(places):
+        if index + 1 < len(tables):
+            run.set_line(line, model.encode_entry(key, run.random_jump(tables[index + 1])))
+        else:
+            run.set_line(line, model.encode_entry(key, run.random_end(), valid=False))
+    return run.flow(profile, tables[0], header)
+
+
+def gen_cachedinvalid():
+    run = Run("cachedinvalid", 1616)
+    run.phase("setup")
+    run.standard_setup(profiles=(0, 1))
+    run.set_descriptor(72, table_base(72), 10, 3)
+    run.set_descriptor(73, table_base(73), 12, 4)
+    used_sets = set()
+    flows = [cleared_flow(run, number % 2, [72], used_sets) for number in range(4)]
+    flows += [cleared_flow(run, number % 2, [73, 72], used_sets) for number in range(2)]
+
+    # Each lookup goes to all four partitions in one batch. The first pass
+    # reads and caches every line, and the second must hit the cleared
+    # entries and still take the miss action of table 72.
+    run.phase("read", batch=model.PARTITIONS, latency=20)
+    for flow in flows:
+        for _ in range(model.PARTITIONS):
+            run.lookup(flow)
+    for flow in flows:
+        for line in run.lines_of(flow):
+            run.reads(line, model.PARTITIONS, model.PARTITIONS)
+    run.phase("cached", batch=model.PARTITIONS, latency=20)
+    for flow in flows:
+        for _ in range(model.PARTITIONS):
+            run.lookup(flow)
+    run.reads(None, 0, 0)
+    run.counters()
+    run.save()
+
+
+# ----------------------------------------------------------------------------
 # joins: joins around the landing, set conflicts, replacement in every set
 # ----------------------------------------------------------------------------
 
@@ -659,6 +719,88 @@ def gen_joins():
         counts = model.serial_reads([run.bucket_of_flow(flow) for flow in entries], order)
         for flow, count in zip(entries, counts):
             run.reads(run.lines_of(flow)[0], model.PARTITIONS * count, model.PARTITIONS * count)
+    run.counters()
+    run.save()
+
+
+# ----------------------------------------------------------------------------
+# joinstall: three walks on one line buffer, the last held by result credits
+# ----------------------------------------------------------------------------
+
+# Line buffers held by slow reads ahead of the three walks, so that they
+# take each of the low buffers in turn. Seven slow reads and the walks' own
+# fill the eight read slots.
+HELD_BUFFERS = range(8)
+
+
+def gen_joinstall():
+    run = Run("joinstall", 1717)
+    run.phase("setup")
+    run.standard_setup(profiles=(0,))
+    run.set_miss(5, model.jump_action(80, run.random_payload()))
+    run.set_descriptor(40, table_base(40), 10, 0, valid=False)
+    run.set_descriptor(50, table_base(50), 16, 2)
+    run.set_descriptor(80, table_base(80), 12, 2)
+    fillers = [run.flow(0, 40, run.random_header()) for _ in range(4)]
+    taken = set()
+
+    def fresh_header(table):
+        while True:
+            header = run.random_header()
+            key = run.config.key(0, header)
+            line = model.entry_line(run.config.descriptors[table], key, table)
+            if line not in run.memory and line not in taken:
+                taken.add(line)
+                return header, key, line
+
+    # Each first table has one bucket, so every key shares its line, and
+    # its miss action jumps to table 80. The held walk hits the entry of
+    # that line and ends, the two others miss it and jump on to lines of
+    # their own, and the held walk's line in table 80 stays empty.
+    rounds = []
+    for number, holders in enumerate(buffer for buffer in HELD_BUFFERS for _ in range(2)):
+        first = 60 + number
+        run.set_descriptor(first, table_base(first), 0, 5)
+        holding = []
+        for _ in range(holders):
+            header, key, line = fresh_header(50)
+            run.set_line(line, model.encode_entry(key, run.random_end()))
+            holding.append(run.flow(0, 50, header))
+        header, key, line = fresh_header(80)
+        second_lines = [line]
+        walks = [run.flow(0, first, header)]
+        first_line = model.entry_line(run.config.descriptors[first], key, first)
+        run.set_line(first_line, model.encode_entry(key, run.random_end()))
+        for _ in range(2):
+            header, key, line = fresh_header(80)
+            run.set_line(line, model.encode_entry(key, run.random_end()))
+            walks.append(run.flow(0, first, header))
+            second_lines.append(line)
+        order = (0, 1, 2) if number % 2 == 0 else (1, 0, 2)
+        rounds.append((holding, [walks[index] for index in order], first_line, second_lines))
+
+    # Ten failing lookups for each partition use up its result credits, so
+    # every walk that ends after them keeps replaying. The holders' reads
+    # stay out past the next phase and keep the lowest line buffers. The
+    # held walk allocates the next buffer, or joins it, and keeps replaying
+    # from it while the other two retire their replays and miss again. A
+    # buffer freed one waiter early is then allocated again and lands
+    # another line under the held walk.
+    for number, (holding, walks, first_line, second_lines) in enumerate(rounds):
+        run.phase("held_buffers_%d" % number, latency=800, ooo=0, result_low=600, drain=0)
+        for _ in range(10):
+            for flow in fillers:
+                run.lookup(flow)
+        for flow in holding:
+            for _ in range(model.PARTITIONS):
+                run.lookup(flow)
+        run.phase("held_waiter_%d" % number, latency=100, ooo=0, result_low=600)
+        for flow in walks:
+            for _ in range(model.PARTITIONS):
+                run.lookup(flow)
+        for line in [first_line] + second_lines[1:]:
+            run.reads(line, model.PARTITIONS, model.PARTITIONS)
+        run.reads(second_lines[0], 0, 0)
     run.counters()
     run.save()
 
@@ -1396,7 +1538,9 @@ GENERATORS = {
     "workload": gen_workload,
     "missbound": gen_missbound,
     "chains": gen_chains,
+    "cachedinvalid": gen_cachedinvalid,
     "joins": gen_joins,
+    "joinstall": gen_joinstall,
     "errors": gen_errors,
     "backpressure": gen_backpressure,
     "config": gen_config,
