@@ -15,8 +15,9 @@ generation equals the generation that the step read from the table's
 descriptor. The bench side of the change is delivered as
 ``eco/bench.patch``, which applies to main with ``patch -p1 -F0`` at the
 root of the repository. It was first made against ec3da98 and was made
-again on the bench case ``configrate`` of commit 73442a2, with the same
-content apart from that case. The frozen model, testbench, cases and
+again on the bench case ``configrate`` of commit 73442a2 and on the cases
+``cachedinvalid`` and ``joinstall`` of commit f52df39, with the same
+content apart from those cases. The frozen model, testbench, cases and
 configuration on this branch are left as they are, so the frozen design is
 still tested as frozen until the patch is applied together with the RTL
 change.
@@ -31,7 +32,7 @@ File                          Change
                               ``EntryCache``, ``serial_reads``, the new
                               ``LineBuffers`` and ``outcomes_across_update``
 ``model/gen_cases.py``        Three new cases, written with the switch on. The
-                              fourteen case files of main come out byte for
+                              sixteen case files of main come out byte for
                               byte as before.
 ``tests/test_model.py``       Nine tests of the new rules (class
                               ``GenerationTest``)
