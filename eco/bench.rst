@@ -16,7 +16,7 @@ descriptor. The bench side of the change is delivered as
 ``eco/bench.patch``, which applies to main with ``patch -p1 -F0`` at the
 root of the repository. It was first made against ec3da98 and was made
 again on the bench case ``configrate`` of commit 73442a2 and on the cases
-``cachedinvalid`` and ``joinstall`` of commit f52df39, with the same
+``cachedinvalid`` and ``joinstall`` of commit aac5d4d, with the same
 content apart from those cases. The frozen model, testbench, cases and
 configuration on this branch are left as they are, so the frozen design is
 still tested as frozen until the patch is applied together with the RTL
