@@ -130,9 +130,12 @@ export SKIP_BUFFER_REMOVAL    = 1
 # no post-route repair runs, so hold is met here with 12 ps to spare.
 export HOLD_SLACK_MARGIN      = 12
 
-# Seven pins came out of extraction up to 9% over the slow corner's slew
-# limit (0.350 against 0.32 ns in run 108), so repair keeps 20% below it
-export SLEW_MARGIN            = 20
+# Extraction reads the worst pin of a net up to 41% above the global
+# route's estimate wherever that estimate is 200 ps or more (run 124). The
+# router chains the loads of high-fanout nets, which adds path resistance,
+# and long corridor wires carry more coupling than estimated. Repair
+# therefore keeps 35% below the limit (208 ps, 293 ps after that gap).
+export SLEW_MARGIN            = 35
 
 # A port register clocked further than this ahead of the port registers'
 # mean gets a clock delay (port_clocks.tcl). It leaves 15 ps of the 50 ps
