@@ -123,11 +123,18 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
-# Repeaters stand under the middle of their wall, spread over the rows
-# below its foot in the order of their drivers' heights, so that the routes
-# do not cross each other. A clock net gets a buffer of the tree's own
-# strength, since a small one delays its branch by 50 ps or more.
+# Repeaters stand under the middle of their wall, eight to a row, in the
+# band of rows just below its foot, in the order of their drivers' heights,
+# so that the routes do not cross each other. A wall that stands high
+# above the core's edge, such as the tag macro, would otherwise send its
+# crossings far down: spread over all its rows, six repeaters on one tag
+# compare path took 260 ps (run 129). A clock net gets a buffer of the
+# tree's own strength, since a small one delays its branch by 50 ps or more.
 set stage [expr {$tree_built ? "cts" : "place"}][incr ::corridor_pass]
+set total [dict create]
+foreach item $crossing {
+  dict incr total [lindex $item 3]
+}
 set index 0
 set count [dict create]
 foreach item [lsort -real -index 0 $crossing] {
@@ -135,7 +142,8 @@ foreach item [lsort -real -index 0 $crossing] {
   lassign $wall from to foot
   dict incr count $wall
   set rows [expr {max(1, ($foot - [$core yMin]) / $row_height - 2)}]
-  set row  [expr {1 + ([dict get $count $wall] * 7) % $rows}]
+  set band [expr {min($rows, ([dict get $total $wall] + 7) / 8 + 2)}]
+  set row  [expr {$rows - ([dict get $count $wall] * 7) % $band}]
   set x    [expr {(($from + $to) / 2.0 + (($index % 8) - 4) * 2 * $row_height) / $micron}]
   set y    [expr {([$core yMin] + ($row + 0.5) * $row_height) / double($micron)}]
   set pins [lmap iterm $far {sta::find_pin [$iterm getName]}]
