@@ -160,6 +160,8 @@ run 124). The row was removed. The slack check failed on::
    fail output_hold/func/FF: -0.000732 ns, u_resolve.u_retire.q[79]_reg/QN
    to retire_action[79]; 3 of 203 endpoints miss
 
+The routed walker is shown in ``images/stw_walker_routed_run129.png``.
+
 All 13 setup misses are tag compare paths, from the tag macro's read data
 through the compare to its write data in the same cycle. On the worst,
 the compare's gates stand on both sides of the tag macro, at heights of
