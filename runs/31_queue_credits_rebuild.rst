@@ -181,6 +181,16 @@ change alone. At global route it read setup -1.14 ps (TNS -1.14 ps), hold
 +11.6 ps and no overflow, and the tag compare paths read +4.9 ps and more
 on the route's parasitics.
 
+Its detailed route at 12 threads ran beside a CI run for its first 35
+minutes. The router's violations fell 27,123, 5,015, 4,241, 461, 162, 112,
+95, 82, 81, 81, 81, 6, 6 and then stood at 4 from the 14th iteration
+to the 26th, where it was stopped as not converging. The 81 of the tenth iteration lay almost all at the right
+corner of the key macro (``u_front.u_keys.u_macro``, x 143.4 um, y 60
+um), where the crossing nets of that wall now climb round the macro in a
+band of rows just below its foot. The last four were metal spacing and
+end-of-line rules on M3 and M4 at that corner and at the data macro D2.
+The walker's sign-off was not run on it.
+
 7 The top on the bounded pins (run 130)
 =======================================
 
@@ -200,8 +210,8 @@ beside run 131's, and both would not fit in the session.
 8 Not run
 =========
 
-- Run 131's detailed route, sign-off and the project's own checks on it,
-  unless a later section of this record gives them.
+- Run 131's sign-off and the project's own checks on it, since its
+  detailed route was stopped at 4 violations.
 - The top's detailed route, its sign-off and flat timing on the current
   RTL, since the top's route (about 40 GB) could not run beside run 131's
   (25 GB) and both would not fit in the session.

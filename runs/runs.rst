@@ -151,7 +151,7 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 128 both         flat timing      -178.1    -3,968.6  -1.7      n/a      n/a      n/a       n/a
 129 stw_walker   sign-off         -43.3     -404.0    -1.0      0        0        50,996    9,369
 130 hagfish_stw  global route     -53.5     -1,030.8  +3.9      0        n/a      n/a       n/a
-131 stw_walker   global route     -1.1      -1.1      +11.6     0        n/a      n/a       n/a
+131 stw_walker   detailed route   -1.1      -1.1      +11.6     0        4        n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to

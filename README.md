@@ -19,8 +19,8 @@ with the flow of commit 3c87aa1 and taken through the whole sign-off
 command. It is not signed off: 26 checks pass, and the slack check fails
 on 13 tag compare paths (setup -43.3 ps) and two hold figures of about 1
 ps. The corridor change of commit 3a09136, which the current flow holds,
-takes those paths to +4.9 ps at global route (run 131), and was not
-routed in detail for lack of time. The top has no detailed route on this RTL. Its
+takes those paths to +4.9 ps at global route (run 131), whose detailed
+route was stopped at 4 violations at the key macro's corner. The top has no detailed route on this RTL. Its
 last global route (run 130, on run 129's walker views, commit 8819107's
 top flow) ends at -53.5 ps of setup, and its last routed and timed layout
 is run 125 (record 30), on the RTL before the queue change, whose figures
@@ -116,7 +116,9 @@ Open, each listed in `signoff/pending` with its figure:
   paths from the tag macro's read data to its write data, whose corridor
   repeaters stood up to 76 um below the tag macro. The corridor change of
   commit 3a09136 takes them to +4.9 ps and the walker to -1.1 ps at
-  global route (run 131); that run was not routed in detail in time.
+  global route (run 131); that run's detailed route stood at 4
+  violations at the key macro's corner from its 14th to its 26th
+  iteration and was stopped.
   Hold -1.0 ps at one scan input and output hold -0.7 ps at three retire
   outputs (record 31).
 - The top has no detailed route on the current RTL. Its global route on
