@@ -50,7 +50,7 @@ power figure is an estimate.
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys, run 81), 46,525 placed (run 125) | runs 81 and 125 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 27 of 30, and 19 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | run 129, and CI on 3a09136 (top) |
 | Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.4% and 98.9% | run 129, and CI on 3a09136 (top) |
-| CI time | 20 minutes | 18 min 33 s on a clean clone of 3a09136 with an empty HOME, beside a detailed route at 12 threads | `.ci/run` |
+| CI time | 20 minutes | 13 min 42 s on a clean clone of e108a5d with an empty HOME; 18 min 33 s on 3a09136 beside a detailed route at 12 threads | `.ci/run` |
 
 ## RTL freeze
 
