@@ -298,8 +298,9 @@ The findings are listed in the following table.
        nothing changed, also stopped at DRT-1231 on an SE pin (run 110,
        record 27), so the stop comes from the router reading a finished
        route in a new session, not from the added cells.
-       On the mended RTL the cones in run 124's routed walker (run 127,
-       1.83% of instances) prove equal and were not routed (record 30).
+       On the RTL of 27f4467 the cones in run 124's routed walker (run
+       127, 1.83% of instances) proved equal and were not routed (record
+       30). The ECO has no layout on the RTL of 8c9803c.
    * - R19
      - A generation compare on the S8 request would lengthen the longest
        S8 path.
@@ -322,4 +323,7 @@ The findings are listed in the following table.
        objects by query.
      - Open: the stage (``flow/eco.mk``) finds the cones by query and ran
        on run 124's routed walker (run 127, record 30), but the frozen
-       walker is not closed: its slew is open (run 124).
+       walker is not closed: on the RTL of 8c9803c its setup misses by
+       43.3 ps on tag compare paths (run 129), and the corridor change
+       that mends them has not finished a detailed route (run 131,
+       record 31).
