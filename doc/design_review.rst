@@ -189,9 +189,9 @@ the following table.
      - The read slot frees when the line lands. The ``MSHR_COUNT`` + 4 line
        buffers free after the last replay (sections 5.1 and 14.3).
      - ``+test=missbound``, which measures fetches per host latency in
-       steady state and checks the stated figure: 28.6 against 32. The
-       read slot is also held for the 10 cycles of port and fill registers
-       beyond L, so the target is missed (section 14.3).
+       steady state, fails below 29.1 and checks the stated figure: 29.5
+       against 32. The read slot is also held for the 7 cycles of port and
+       fill registers beyond L, so the target is missed (section 14.3).
    * - R13
      - The utilization arithmetic does not reproduce the outline, and the
        standard cell area is low.

@@ -157,6 +157,8 @@ In each cycle the picker gives the slot to the first of these that wants it:
 3. a ready walk, including a replay, chosen round robin over the 64
    contexts
 4. the head of the new-walk queue
+5. a walk blocked for want of a read slot or line buffer, the lowest
+   context first, which tries its step again (section 14.3)
 
 A flush row is never given a slot kept for a fill, because both write the
 tag macro. A descriptor or miss action write does not touch the tag macro
@@ -915,29 +917,34 @@ that rate. That loop is a few registers long.
 
 The host read latency L counts from the transfer on ``axi_ar*`` to the
 transfer on ``axi_r*``. When misses bind, a read slot is held from the
-allocation in S8 to the landing of its line in the walker. That is 10 cycles
-longer than L: the fetch queue, the fetch register, the fetch arbiter and
+allocation in S8 to the landing of its line in the walker. That is 7 cycles
+longer than L (107 cycles at L = 100 in the bench): the fetch queue, the fetch register, the fetch arbiter and
 the ``axi_ar*`` port register on the way out, and the ``axi_r*`` port
-register, the fill bus and the walker's fill register on the way back. Each
-walker therefore keeps ``MSHR_COUNT`` x L / (L + 10) reads outstanding at
-the port, and the block completes 4 x ``MSHR_COUNT`` x L / (L + 10) entry
-fetches per host read latency. With ``MSHR_COUNT`` = 8 and L = 100 this is
-29.1, short of the target of 4 x ``MSHR_COUNT`` = 32. The bench measures
-28.6 in steady state (``+test=missbound``, a window of 4,000 cycles after
-2,000 cycles of warm-up). The difference is the time in which a freed read
-slot waits for the next step that reaches S8 with a miss. Every waiting
-walk is woken when a slot frees, and its step reaches S8 about 9 cycles
-later. A slot held until the last replay, about 16 cycles
-after the landing, would give only 32 x 100 / 126 = 25.4.
+register, the fill bus and the walker's fill register on the way back. A
+freed slot is then taken again by the next step that reaches S8 with a
+miss. A step that finds no free slot blocks its walk. Every blocked walk is
+woken when a slot or a line buffer frees, and an issue slot that nothing
+else takes (item 5 of section 3.3) sends one blocked walk to try again, so
+that while contexts are all taken a step is still on its way to S8 when a
+slot frees. The bench measures 29.5 entry fetches per host read latency at
+L = 100 with ``MSHR_COUNT`` = 8 (``+test=missbound``, a window of 20,000
+cycles that opens 6,000 cycles after the first lookup, once every walker's
+contexts have filled), short of the target of 4 x ``MSHR_COUNT`` = 32: the
+32 read slots of the block turn over once in 108.5 cycles on average, the
+107 of the hold and 1.5 until a step takes the freed slot again. The
+case fails below 29.1. Without the retry of item 5 the freed slot waited
+for the woken walks' steps, about 12 cycles, and the figure was 27.3. A
+slot held until the last replay, about 16 cycles after the landing, would
+give only 32 x 100 / 126 = 25.4.
 
 The read address channel takes at most one read per cycle, so a larger
-``MSHR_COUNT`` gains nothing once 4 x ``MSHR_COUNT`` reaches L + 10.
+``MSHR_COUNT`` gains nothing once 4 x ``MSHR_COUNT`` reaches L + 7.
 
 A line buffer is held for about 16 cycles after its landing, until its last
 replay. The four line buffers beyond the read slots keep the read slots the
-binding limit while (``MSHR_COUNT`` + 4) / (L + 26) is at least
-``MSHR_COUNT`` / (L + 10), that is while L is at least 4 x ``MSHR_COUNT`` -
-10 cycles. The miss-bound figure is measured with a host latency that meets
+binding limit while (``MSHR_COUNT`` + 4) / (L + 23) is at least
+``MSHR_COUNT`` / (L + 7), that is while L is at least 4 x ``MSHR_COUNT`` -
+7 cycles. The miss-bound figure is measured with a host latency that meets
 this bound.
 
 14.4 Cells and area

@@ -81,6 +81,9 @@
 #   measure_cycles [0]  window length in cycles
 #   measure_tenths [0]  stated host reads per latency in tenths; the
 #                       measured figure must lie within 0.1 of it
+#   measure_least_tenths [0]
+#                       least host reads per latency in tenths that the
+#                       measured figure must reach
 #   latency_figure [0]  1 one-table hit latency, 2 two-table hit latency
 #   held [0]            lookups accepted before the first read response of
 #                       the phase, at least
@@ -430,8 +433,11 @@ def gen_workload():
 # missbound: every lookup misses, host latency 100
 # ----------------------------------------------------------------------------
 
-# Stated steady-state figure in tenths of a host read per host latency
-MISSBOUND_TENTHS = 286
+# Stated steady-state figure in tenths of a host read per host latency, and
+# the least figure that specification 14.3 allows. The window opens 6,000
+# cycles after the first lookup, once every walker's contexts have filled.
+MISSBOUND_TENTHS = 295
+MISSBOUND_LEAST_TENTHS = 291
 
 
 def gen_missbound():
@@ -439,15 +445,15 @@ def gen_missbound():
     run.phase("setup")
     run.standard_setup(profiles=(0,))
     run.set_descriptor(30, table_base(30), 22, 3)
-    count = 2400
+    count = 9000
     taken = set()
     flows = []
     for _ in range(count):
         flow, line = run.miss_flow(0, 30, taken)
         taken.add(line)
         flows.append(flow)
-    run.phase("misses", latency=100, ooo=0, measure=2, measure_warm=2000, measure_cycles=4000,
-              measure_tenths=MISSBOUND_TENTHS)
+    run.phase("misses", latency=100, ooo=0, measure=2, measure_warm=6000, measure_cycles=20000,
+              measure_tenths=MISSBOUND_TENTHS, measure_least_tenths=MISSBOUND_LEAST_TENTHS)
     for flow in flows:
         run.lookup(flow)
     run.reads(None, count)

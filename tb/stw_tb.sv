@@ -861,13 +861,14 @@ module stw_tb;
       "latency", "jitter", "ooo", "arready_pct", "arready_low", "arready_high",
       "result_drop_pct", "result_low", "result_high", "gap", "gap_random", "serial",
       "drain", "measure", "measure_skip", "measure_warm", "measure_cycles", "measure_tenths",
+      "measure_least_tenths",
       "latency_figure", "batch", "held", "result_wait", "result_hold": return 1;
       default: return 0;
     endcase
   endfunction
 
   task automatic measure_window(input int kind, input int skip, input int warm, input int length,
-                                input int latency, input int stated_tenths);
+                                input int latency, input int stated_tenths, input int least_tenths);
     longint start_count;
     longint start_reads;
     longint end_count;
@@ -907,6 +908,12 @@ module stw_tb;
       if (reads * (latency + 16) <= 4 * MSHR_COUNT * longint'(length)) begin
         fail($sformatf("%0d host reads in %0d cycles, no more than with read slots held 16 cycles past the landing",
                        reads, length));
+      end
+
+      // The figure that the specification requires at least
+      if (least_tenths > 0 && reads * latency * 10 < longint'(least_tenths) * length) begin
+        fail($sformatf("%0d host reads in %0d cycles give less than the required %0d.%0d per latency of %0d",
+                       reads, length, least_tenths / 10, least_tenths % 10, latency));
       end
 
       // The measured figure may lie at most 0.1 from the stated one
@@ -962,6 +969,7 @@ module stw_tb;
     setting["measure_warm"] = 0;
     setting["measure_cycles"] = 0;
     setting["measure_tenths"] = 0;
+    setting["measure_least_tenths"] = 0;
     setting["latency_figure"] = 0;
     setting["batch"] = 0;
     setting["held"] = 0;
@@ -1060,7 +1068,8 @@ module stw_tb;
       begin
         if (setting["measure"] != 0) begin
           measure_window(setting["measure"], setting["measure_skip"], setting["measure_warm"],
-                         setting["measure_cycles"], setting["latency"], setting["measure_tenths"]);
+                         setting["measure_cycles"], setting["latency"], setting["measure_tenths"],
+                         setting["measure_least_tenths"]);
         end
         while (u_lookup.accepted < lookups) begin
           if (u_lookup.accepted > reads_at_accept.size()) begin

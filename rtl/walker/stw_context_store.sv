@@ -24,6 +24,9 @@ module stw_context_store
   output logic                        wake_replay,
   output logic [LINE_INDEX_WIDTH-1:0] wake_line,
 
+  // Idle issue slot, which wakes one blocked walk to try again
+  input  logic                        retry,
+
   // Picked walk
   input  logic [CONTEXT_WIDTH-1:0]    read_context,
   output logic [TABLE_WIDTH-1:0]      read_table,
@@ -62,6 +65,12 @@ module stw_context_store
   logic [CONTEXT_COUNT-1:0]    wake_select;
   logic [CONTEXT_COUNT-1:0]    landed;
   logic [CONTEXT_COUNT-1:0]    blocked_next;
+  logic [CONTEXT_COUNT-1:0]    retry_first;
+  logic [CONTEXT_COUNT-1:0]    retry_select;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CONTEXT_WIDTH-1:0]    retry_index;
+  logic                        retry_found;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   stw_decoder #(.WIDTH(CONTEXT_COUNT)) u_step_select (
     .enable (step_valid),
@@ -86,7 +95,18 @@ module stw_context_store
     assign landed[walk] = landing_valid && waiting_q[walk] && line_q[walk] == landing_line;
   end
 
-  assign blocked_next = blocked_q | (step_select & {CONTEXT_COUNT{step_block}});
+  // A blocked walk waits for a freed read slot or line buffer. An issue slot
+  // that nothing else takes sends the lowest blocked walk to try again, so
+  // that a step is on its way to S8 when the next slot frees.
+  stw_find_first #(.WIDTH(CONTEXT_COUNT)) u_retry (
+    .vector (blocked_q),
+    .first  (retry_first),
+    .index  (retry_index),
+    .found  (retry_found)
+  );
+
+  assign retry_select = retry_first & {CONTEXT_COUNT{retry}};
+  assign blocked_next = (blocked_q & ~retry_select) | (step_select & {CONTEXT_COUNT{step_block}});
 
   // State bits
   always_ff @(posedge clk) begin
@@ -104,10 +124,10 @@ module stw_context_store
       // A block decided in the cycle of a wake is woken with the rest
       if (freed_q) begin
         blocked_q <= '0;
-        wake_q    <= (wake_q & ~wake_select) | landed | blocked_next | (step_select & {CONTEXT_COUNT{step_overflow}});
+        wake_q    <= (wake_q & ~wake_select) | landed | blocked_next | retry_select | (step_select & {CONTEXT_COUNT{step_overflow}});
       end else begin
         blocked_q <= blocked_next;
-        wake_q    <= (wake_q & ~wake_select) | landed | (step_select & {CONTEXT_COUNT{step_overflow}});
+        wake_q    <= (wake_q & ~wake_select) | landed | retry_select | (step_select & {CONTEXT_COUNT{step_overflow}});
       end
     end
   end

@@ -84,6 +84,7 @@ module stw_picker
   logic                        issue_wake;
   logic                        issue_new;
   logic                        issue_walk;
+  logic                        issue_idle;
 
   logic                        ready_push;
   logic                        ready_overflow;
@@ -140,6 +141,7 @@ module stw_picker
     .wake_context   (wake_context),
     .wake_replay    (wake_replay),
     .wake_line      (wake_line),
+    .retry          (issue_idle),
     .read_context   (read_context),
     .read_table     (read_table),
     .read_depth     (read_depth),
@@ -169,6 +171,7 @@ module stw_picker
   assign issue_wake  = walk_slot && !ready_not_empty && wake_valid;
   assign issue_new   = walk_slot && !ready_not_empty && !wake_valid && queue_valid && free_valid;
   assign issue_walk  = issue_ready || issue_wake || issue_new;
+  assign issue_idle  = walk_slot && !issue_walk;
 
   assign config_grant = config_slot;
   assign queue_pop    = issue_new;

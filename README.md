@@ -35,7 +35,7 @@ power figure is an estimate.
 | Lookups with every entry cached, four-table chains | at least 1000 per 1000 cycles | 1000, and 1000 in each of the 200 windows after a descriptor or miss action write | bench `+test=workload`, `+test=config,configrate` |
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
-| Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 28.6, missed: in steady state at L = 100 a read slot is held 10 cycles longer than L, and a freed slot waits for the next step that misses (specification 14.3) | bench `+test=missbound` |
+| Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 29.5, missed: in steady state at L = 100 a read slot is held 7 cycles longer than L, and a freed slot waits about 1.5 cycles for the next step that misses (specification 14.3) | bench `+test=missbound` |
 | Setup, both modes, every corner | no negative slack | walker -43.3 ps at 13 tag compare endpoints (run 129), -1.1 ps at global route with the corridor change (run 131); top -53.5 ps at global route (run 130), +5.7 ps routed on the earlier RTL (run 125); flat timing not run on this RTL (-178.1 ps on the earlier one, run 128, traced in record 31) | runs 129, 131, 130, 125 and 128 |
 | Hold, removal, both modes | no negative slack | walker -1.0 ps at one scan input and -0.7 ps at three retire outputs (run 129); top +3.9 ps at global route (run 130), and routed on the earlier RTL -3.7 ps (3 endpoints, scan inputs into the walkers) and removal -4.3 ps (core reset synchronizer, run 125) | runs 129, 130 and 125 |
 | Slew, capacitance and fanout | within the kit's limits | walker none at any corner (run 129); top on the earlier RTL 25 pins over the slew limit at the slow corner, 34 at the typical and 41 at the fast (run 125) | runs 129 and 125 |
