@@ -123,13 +123,18 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Repeaters
 # ----------------------------------------------------------------------------
-# Repeaters stand under the middle of their wall, eight to a row, in the
-# band of rows just below its foot, in the order of their drivers' heights,
-# so that the routes do not cross each other. A wall that stands high
-# above the core's edge, such as the tag macro, would otherwise send its
-# crossings far down: spread over all its rows, six repeaters on one tag
-# compare path took 260 ps (run 129). A clock net gets a buffer of the
-# tree's own strength, since a small one delays its branch by 50 ps or more.
+# Repeaters stand under the middle of their wall in the band of rows just
+# below its foot, one row for each crossing net, in the order of their
+# drivers' heights, so that the routes do not cross each other. A wall that
+# stands high above the core's edge, such as the tag macro, would otherwise
+# send its crossings far down: spread over all its rows, six repeaters on
+# one tag compare path took 260 ps (run 129). With eight repeaters to a row
+# the routes of the key wall all turned up round its corner within a few
+# rows, and the detailed route stood at 4 violations there (run 131); with
+# a row each, each route turns at its own height. The lowest driver takes
+# the lowest row, and the two rows under the foot stay free. A clock net
+# gets a buffer of the tree's own strength, since a small one delays its
+# branch by 50 ps or more.
 set stage [expr {$tree_built ? "cts" : "place"}][incr ::corridor_pass]
 set total [dict create]
 foreach item $crossing {
@@ -142,8 +147,8 @@ foreach item [lsort -real -index 0 $crossing] {
   lassign $wall from to foot
   dict incr count $wall
   set rows [expr {max(1, ($foot - [$core yMin]) / $row_height - 2)}]
-  set band [expr {min($rows, ([dict get $total $wall] + 7) / 8 + 2)}]
-  set row  [expr {$rows - ([dict get $count $wall] * 7) % $band}]
+  set band [expr {min($rows, [dict get $total $wall] + 2)}]
+  set row  [expr {$rows - $band + 1 + ([dict get $count $wall] - 1) % $band}]
   set x    [expr {(($from + $to) / 2.0 + (($index % 8) - 4) * 2 * $row_height) / $micron}]
   set y    [expr {([$core yMin] + ($row + 0.5) * $row_height) / double($micron)}]
   set pins [lmap iterm $far {sta::find_pin [$iterm getName]}]
@@ -154,8 +159,10 @@ foreach item [lsort -real -index 0 $crossing] {
 }
 dict for {wall number} $count {
   lassign $wall from to foot
-  puts [format "corridor: %d nets repeated under the wall from %.2f to %.2f um (%s)" \
-    $number [expr {$from / double($micron)}] [expr {$to / double($micron)}] $stage]
+  set rows [expr {max(1, ($foot - [$core yMin]) / $row_height - 2)}]
+  puts [format "corridor: %d nets repeated under the wall from %.2f to %.2f um in %d rows below %.2f um (%s)" \
+    $number [expr {$from / double($micron)}] [expr {$to / double($micron)}] \
+    [expr {min($rows, $number + 2)}] [expr {$foot / double($micron)}] $stage]
 }
 puts "corridor: $index crossing nets repeated ($stage)"
 
