@@ -96,10 +96,10 @@ index e61b8a7..d156818 100644
  6.3 Flush
  ---------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index afcc4de..4ebf800 100644
+index 62ca551..40163f9 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -190,12 +190,15 @@ S0    Pick a ready walk or the new walk. Read the walk's current table from
+@@ -192,12 +192,15 @@ S0    Pick a ready walk or the new walk. Read the walk's current table from
  S1    Read the key and the descriptor, or write the key of a new walk.
  S2    CRC-32, first half of the XOR tree.
  S3    CRC-32, second half. Form the bucket, the set and the tag.
@@ -118,7 +118,7 @@ index afcc4de..4ebf800 100644
  S8    Decode the action and end the step. Write the walk state. Set the
        ready bit of a walk that continues.
  ===== ========================================================================
-@@ -218,7 +221,7 @@ Jump in the walk's first to seventh table  The next table is written and the
+@@ -220,7 +223,7 @@ Jump in the walk's first to seventh table  The next table is written and the
                                             walk is ready.
  Jump in the walk's eighth table            The walk retires with the chain
                                             error.
@@ -127,7 +127,7 @@ index afcc4de..4ebf800 100644
                                             (section 5.2).
  Cache miss, read slot and buffer free      A read slot and a line buffer are
                                             allocated and a host read is queued.
-@@ -275,8 +278,10 @@ merged tag row in S4 of slot r+1 (cycle r+5). A step issued in slot r-1 or
+@@ -277,8 +280,10 @@ merged tag row in S4 of slot r+1 (cycle r+5). A step issued in slot r-1 or
  earlier reads both the old tag and the old data. A step issued in slot r+2
  or later reads both the new tag and the new data. Slot r+1 carries no step,
  because such a step would read the tag macro in the cycle of the tag write.
@@ -140,7 +140,7 @@ index afcc4de..4ebf800 100644
  
  4 Entry cache
  =============
-@@ -311,36 +316,67 @@ way to be replaced next.
+@@ -313,36 +318,67 @@ way to be replaced next.
  -------------
  
  A step reads the tag row of its set in S4. In S5 it hits way w when that way
@@ -223,7 +223,7 @@ index afcc4de..4ebf800 100644
  
  5 Read slots and line buffers
  =============================
-@@ -380,10 +416,10 @@ line         512   The entry as read
+@@ -382,10 +418,10 @@ line         512   The entry as read
  5.2 Joins
  ---------
  
@@ -238,7 +238,7 @@ index afcc4de..4ebf800 100644
  
  ============================== ===============================================
  Join                           Outcome
-@@ -394,10 +430,12 @@ In the cycle the line lands    The walk becomes ready at once.
+@@ -396,10 +432,12 @@ In the cycle the line lands    The walk becomes ready at once.
  After the line has landed      The walk becomes ready at once.
  ============================== ===============================================
  
@@ -255,7 +255,7 @@ index afcc4de..4ebf800 100644
  
  5.3 Replay
  ----------
-@@ -476,10 +514,71 @@ of a flush is given in doc/interface.rst, section 6.3.
+@@ -478,10 +516,71 @@ of a flush is given in doc/interface.rst, section 6.3.
  7.2 Generation rule
  -------------------
  
