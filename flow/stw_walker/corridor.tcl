@@ -128,13 +128,15 @@ foreach net [$block getNets] {
 # drivers' heights, so that the routes do not cross each other. A wall that
 # stands high above the core's edge, such as the tag macro, would otherwise
 # send its crossings far down: spread over all its rows, six repeaters on
-# one tag compare path took 260 ps (run 129). With eight repeaters to a row
-# the routes of the key wall all turned up round its corner within a few
-# rows, and the detailed route stood at 4 violations there (run 131); with
-# a row each, each route turns at its own height. The lowest driver takes
-# the lowest row, and the two rows under the foot stay free. A clock net
-# gets a buffer of the tree's own strength, since a small one delays its
-# branch by 50 ps or more.
+# one tag compare path took 260 ps (run 129). A wall with few crossings
+# keeps them close under its foot (the tag wall: 13 nets in 15 rows, run
+# 132), while one with many spreads them over the rows below it as in run
+# 129, whose detailed route ended clean (the key wall: 231 nets in its 217
+# rows). At eight to a row the key wall's band was 31 rows deep, and run
+# 131's detailed route stood at 4 violations at that wall's corner. The
+# lowest driver takes the lowest row, and the two rows under the foot stay
+# free. A clock net gets a buffer of the tree's own strength, since a small
+# one delays its branch by 50 ps or more.
 set stage [expr {$tree_built ? "cts" : "place"}][incr ::corridor_pass]
 set total [dict create]
 foreach item $crossing {
