@@ -116,7 +116,12 @@ export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export STW_SDC                = $(STW_ROOT)/constraints/hagfish_stw_func.sdc
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 6
+
+# With a margin of 6 ps the routed top missed hold by 3.7 ps at the fast
+# corner at three scan inputs into the walkers (run 125), so sign-off read
+# those paths about 10 ps below the global route's estimate: 12 ps, as in
+# the walker.
+export HOLD_SLACK_MARGIN      = 12
 
 # The spine's repeater nets (about 220 um, a BUFx2 driving both walkers of
 # a pair) came out of the detailed route up to 17% over the slew limit
