@@ -40,7 +40,7 @@ WALKER_CTS_IN   = flow/common/pre_cts.tcl flow/stw_walker/pre_cts.tcl flow/stw_w
                   flow/stw_walker/post_cts.tcl flow/common/port_clocks.tcl \
                   flow/stw_walker/corridor.tcl
 
-.PHONY: walker-synth walker-floorplan walker-place walker-cts walker-grt walker-drt walker-repair walker-eco walker-route walker-final
+.PHONY: walker-synth walker-floorplan walker-place walker-cts walker-grt walker-drt walker-repair walker-eco walker-setup-eco walker-route walker-final
 .PHONY: walker-ci walker-ci-func walker-ci-shift walker-report walker-image walker-image-routed walker-congestion walker-clean
 
 walker-synth:     $(WALKER_BUILD)/synth.odb
@@ -51,6 +51,7 @@ walker-grt:       $(WALKER_BUILD)/grt.odb
 walker-drt:       $(WALKER_BUILD)/drt.odb
 walker-repair:    $(WALKER_BUILD)/repaired.odb
 walker-eco:       $(WALKER_BUILD)/eco.odb
+walker-setup-eco: $(WALKER_BUILD)/setup.odb
 walker-route:     $(WALKER_BUILD)/routed.odb
 walker-final:     $(WALKER_BUILD)/final.odb
 
@@ -76,6 +77,8 @@ $(eval $(call input_stamp,grt,flow/common/global_route.tcl flow/stw_walker/fastr
 $(eval $(call input_stamp,repair,flow/common/route_eco.tcl flow/common/route_eco_route.tcl \
                                   flow/common/port_clocks.tcl flow/common/extract.tcl))
 $(eval $(call input_stamp,eco,flow/common/vt_eco.tcl flow/common/extract.tcl))
+$(eval $(call input_stamp,setup,flow/common/setup_eco.tcl flow/common/route_eco_route.tcl \
+                                 flow/common/extract.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -155,7 +158,26 @@ $(WALKER_BUILD)/eco.odb: $(WALKER_ECO_FROM) $(WALKER_BUILD)/eco.inputs
 	  VT_HOLD_MARGIN=$(WALKER_VT_HOLD_MARGIN)
 	cp $(WALKER_RESULTS)/5_2_route.odb $@
 
-$(WALKER_BUILD)/routed.odb: $(WALKER_BUILD)/eco.odb
+# Setup repair on extracted parasitics for the endpoints that the swaps
+# leave, with hold kept, and an incremental route of the changed nets
+# (setup_eco.tcl, then route_eco_route.tcl as above)
+WALKER_SETUP_ECO_MARGIN      = 5
+WALKER_SETUP_ECO_HOLD_MARGIN = 3
+
+$(WALKER_BUILD)/setup.odb: $(WALKER_BUILD)/eco.odb $(WALKER_BUILD)/setup.inputs
+	cp $< $(WALKER_RESULTS)/5_2_route.odb
+	$(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/setup_eco.tcl RUN_LOG_NAME_STEM=5_2_setup_eco \
+	  SETUP_ECO_MARGIN=$(WALKER_SETUP_ECO_MARGIN) SETUP_ECO_HOLD_MARGIN=$(WALKER_SETUP_ECO_HOLD_MARGIN)
+	rm -f $(WALKER_CLEARED)
+	for attempt in 1 2; do \
+	  $(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_2_setup_eco_route_$$attempt ROUTE_ECO_CLEARED=$(WALKER_CLEARED) \
+	    ROUTE_ECO_FULL=$$((attempt - 1)) && break; \
+	  if [ $$attempt -eq 2 ] || [ ! -s $(WALKER_CLEARED) ]; then exit 1; fi; \
+	done
+	cp $(WALKER_RESULTS)/5_2_route.odb $@
+
+$(WALKER_BUILD)/routed.odb: $(WALKER_BUILD)/setup.odb
 	cp $< $(WALKER_RESULTS)/5_2_route.odb
 	$(WALKER_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(WALKER_RESULTS)/5_route.odb $@
