@@ -123,6 +123,11 @@ export SETUP_SLACK_MARGIN     = 10
 # the walker.
 export HOLD_SLACK_MARGIN      = 12
 
+# Buffer removal in repair_timing crashed the global route step of run 133
+# (signal 11 in grt::GlobalRouter::removeNet under UnbufferMove), so repair
+# keeps every buffer, as in the walker
+export SKIP_BUFFER_REMOVAL    = 1
+
 # The spine's repeater nets (about 220 um, a BUFx2 driving both walkers of
 # a pair) came out of the detailed route up to 17% over the slew limit
 # that repair had met on the global route's estimate (0.375 against 0.32 ns).
