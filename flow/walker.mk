@@ -158,9 +158,12 @@ $(WALKER_BUILD)/eco.odb: $(WALKER_ECO_FROM) $(WALKER_BUILD)/eco.inputs
 	  VT_HOLD_MARGIN=$(WALKER_VT_HOLD_MARGIN)
 	cp $(WALKER_RESULTS)/5_2_route.odb $@
 
-# Setup repair on extracted parasitics for the endpoints that the swaps
-# leave, with hold kept, and an incremental route of the changed nets
-# (setup_eco.tcl, then route_eco_route.tcl as above)
+# Port register clock delays, far clock sink buffers and setup repair on
+# extracted parasitics for the endpoints that the swaps leave, with hold
+# kept (setup_eco.tcl), then the changed nets routed: again with the net of
+# a pin that stopped the router at DRT-1231, and last every signal net in
+# the kept guides (route_eco_route.tcl). Run 134 stopped at DRT-1231 in
+# its first two attempts, so this stage has not been seen to end.
 WALKER_SETUP_ECO_MARGIN      = 5
 WALKER_SETUP_ECO_HOLD_MARGIN = 3
 
@@ -169,11 +172,11 @@ $(WALKER_BUILD)/setup.odb: $(WALKER_BUILD)/eco.odb $(WALKER_BUILD)/setup.inputs
 	$(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/setup_eco.tcl RUN_LOG_NAME_STEM=5_2_setup_eco \
 	  SETUP_ECO_MARGIN=$(WALKER_SETUP_ECO_MARGIN) SETUP_ECO_HOLD_MARGIN=$(WALKER_SETUP_ECO_HOLD_MARGIN)
 	rm -f $(WALKER_CLEARED)
-	for attempt in 1 2; do \
+	for attempt in 1 2 3; do \
 	  $(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_2_setup_eco_route_$$attempt ROUTE_ECO_CLEARED=$(WALKER_CLEARED) \
-	    ROUTE_ECO_FULL=$$((attempt - 1)) && break; \
-	  if [ $$attempt -eq 2 ] || [ ! -s $(WALKER_CLEARED) ]; then exit 1; fi; \
+	    ROUTE_ECO_FULL=$$((attempt / 3)) && break; \
+	  if [ $$attempt -eq 3 ] || [ ! -s $(WALKER_CLEARED) ]; then exit 1; fi; \
 	done
 	cp $(WALKER_RESULTS)/5_2_route.odb $@
 
