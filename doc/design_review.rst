@@ -300,7 +300,7 @@ The findings are listed in the following table.
        route in a new session, not from the added cells.
        On the RTL of 27f4467 the cones in run 124's routed walker (run
        127, 1.83% of instances) proved equal and were not routed (record
-       30). The ECO has no layout on the RTL of 8c9803c.
+       30). The ECO has no layout on the RTL of 80e10a7.
    * - R19
      - A generation compare on the S8 request would lengthen the longest
        S8 path.
@@ -323,7 +323,7 @@ The findings are listed in the following table.
        objects by query.
      - Open: the stage (``flow/eco.mk``) finds the cones by query and ran
        on run 124's routed walker (run 127, record 30), but the frozen
-       walker is not closed: on the RTL of 8c9803c its setup misses by
-       43.3 ps on tag compare paths (run 129), and the corridor change
-       that mends them has not finished a detailed route (run 131,
-       record 31).
+       walker is not closed: on the RTL of 80e10a7 it misses setup by
+       23.9 ps at four CRC endpoints and the port register skew limit by
+       11.8 ps (run 132), and the clock and setup ECO stage for them has
+       not finished its route (run 134, record 32).

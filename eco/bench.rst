@@ -280,3 +280,14 @@ The rules leave some outcomes open, and the cases accept either of them.
 * Exact read counts rest on round-robin dispatch, as in the frozen cases.
   Lookups are offered in batches of four, or an odd number of flows is
   looked up over four passes or more.
+
+5.5 On the blocked walk retry
+-----------------------------
+
+The bench and document patches were made again on commit 1aac62e, whose
+bench has the miss-bound case's least-figure setting and whose
+specification has the picker's fifth item. ``make eco-source`` then
+applied all three patches without offset or fuzz, and ``signoff run
+signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed (3
+checks), with the miss-bound figure 29.5 host reads per latency (295
+tenths), as on the frozen walker.

@@ -152,6 +152,9 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 129 stw_walker   sign-off         -43.3     -404.0    -1.0      0        0        50,996    9,369
 130 hagfish_stw  global route     -53.5     -1,030.8  +3.9      0        n/a      n/a       n/a
 131 stw_walker   detailed route   -1.1      -1.1      +11.6     0        4        n/a       n/a
+132 stw_walker   sign-off         -23.9     -52.0     -4.7      0        0        52,123    9,493
+133 hagfish_stw  global route     -166.6    n/a       -52.6     0        n/a      n/a       n/a
+134 stw_walker   detailed route   -6.0      -10.6     +4.1      n/a      n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -433,6 +436,9 @@ Record                         Decision
 31_queue_credits_rebuild.rst   Five queue credits; walker slew closed by a
                                35% margin; walker pin edge bound in the
                                views; corridor repeaters below the foot
+32_retry_rebuild.rst           Blocked walk retry for the miss-bound figure;
+                               corridor band of one row a net; walker clock
+                               and setup ECO stage
 ============================== =================================================
 
 3 RTL freeze
