@@ -1392,6 +1392,10 @@ def gen_corereset():
             (120, 8, dict(latency=50, jitter=30, ooo=1, arready_pct=80, result_drop_pct=10)),
             (60, 22, dict(latency=80, arready_low=20, arready_high=5, result_low=200, result_high=20)))):
         run.phase("traffic_%d" % number, **settings)
+
+        # Low word staged before the reset, and never applied
+        run.write(model.MISS_BASE + 8 * 15, 0x5A5A5A58 + number)
+
         for count in range(index + 1):
             run.lookup(flows[count % len(flows)])
         run.event(index, "corereset", "%d" % hold)
@@ -1399,8 +1403,12 @@ def gen_corereset():
         for count in range(40):
             run.lookup(flows[count % len(flows)])
 
-        # Descriptors only: the miss table and the profiles read as cleared
+        # Miss action 0 by its high word alone, then descriptors. The reset
+        # cleared the staging register, so table 10 misses to an action
+        # whose low word is 0. The other miss actions and the profiles read
+        # as cleared.
         run.phase("cleared_%d" % number)
+        run.write(model.MISS_BASE + 4, 0x13570000 + number)
         for table in range(10, 26):
             run.set_descriptor(table, table_base(table + 100), 12, table - 10)
         run.read(model.profile_address(1, 0))
