@@ -291,3 +291,15 @@ applied all three patches without offset or fuzz, and ``signoff run
 signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed (3
 checks), with the miss-bound figure 29.5 host reads per latency (295
 tenths), as on the frozen walker.
+
+5.6 On the staging register case
+--------------------------------
+
+Commit f16b8e0 added lines to the generator's ``corereset`` case, which
+moved two of the bench patch's hunks in ``model/gen_cases.py`` by 8 lines.
+The bench patch was made again on that commit with the same content.
+Applied there, its generator writes every case file of main byte for byte
+as before, ``corereset`` included. ``make eco-source`` then applied all
+three patches without offset or fuzz, and ``signoff run
+signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed (3
+checks, 15 of 15 bench items).
