@@ -42,9 +42,9 @@ power figure is an estimate.
 | Detailed route, DRC and LVS | no violation | walker: 0 violations after the router's 25th iteration, routing, DRC and LVS pass (run 132); top: 0 router violations on the earlier RTL (run 125), DRC and LVS not run on it (run 94, before the mends: LVS pass, DRC clean in 368 of 1,840 windows on run 90) | runs 132, 125, 93 and 94 |
 | Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 42,026 synthesized, 52,123 placed (run 132) | run 132 |
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys, run 81), 46,525 placed (run 125) | runs 81 and 125 |
-| Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 18 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | run 132, and the top's function checks on 80e10a7 |
-| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.4% and 98.9% | run 132, and the top's function checks on 80e10a7 |
-| CI time | 20 minutes | 20 min 0 s, all 18 steps passing, on a clean clone of 4811402 with an empty HOME; 25 min 47 s on 545f0c7 beside a 10-thread detailed route and the top's global route | `.ci/run` |
+| Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 18 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | run 132, and the top's function checks on 5aa8738 (CI) |
+| Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.4% and 98.9% | run 132, and the top's function checks on 5aa8738 (CI) |
+| CI time | 20 minutes | 14 min 28 s, all 18 steps passing, on a clean clone of 5aa8738 with an empty HOME and nothing else running; 25 min 47 s on 545f0c7 beside a 10-thread detailed route and the top's global route | `.ci/run` |
 
 ## RTL
 
@@ -106,7 +106,7 @@ Open, each listed in `signoff/pending` with its figure:
   registers (record 31 section 4).
 - The late ECO (generation compare): its patches apply exactly to the
   current RTL (`make eco-source`), and its walker bench passes with the
-  current cases (`eco/bench.rst` section 5.5). It has no layout on the
+  current cases (`eco/bench.rst` sections 5.5 and 5.6). It has no layout on the
   current RTL; on the RTL before the queue change its cones in run 124's
   walker proved equal (run 127, record 30) and were not routed.
 - The RVT XOR and XNOR cells lose a fast-corner arc in the flow's
@@ -127,6 +127,13 @@ Open, each listed in `signoff/pending` with its figure:
   the control signals 95 (the sweep row's reset value) and 108 (line
   buffer 11 never completes). No case was written for them; 108 leaves
   one line buffer of twelve busy, which only the throughput could show.
+- Top mutants that survive in the function checks of CI on 5aa8738: 26
+  (a reset value of the fetch arbiter's walker register), and on the
+  control signals 90 (a walker's configuration ready reset to 1), 93 and
+  108 (the reset term of a clock gate enable, at the dispatcher's key bus
+  and at one result FIFO's spine register), 94 (the request address
+  sampled every cycle) and 99 (the read response sampled outside its
+  decode state). No case was written for them.
 - No review of the queue change or of the blocked walk retry by anyone
   apart from their author was run.
 
