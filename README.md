@@ -44,7 +44,7 @@ power figure is an estimate.
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 33,142 synthesized (Yosys, run 81), 46,525 placed (run 125) | runs 81 and 125 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 18 of 20 on the control signals (walker); 29 of 30, and 15 of 20 on the control signals (top) | run 132, and the top's function checks on 5aa8738 (CI) |
 | Coverage of lines and branches | 90% | walker 100% and 99.3%, top 99.4% and 98.9% | run 132, and the top's function checks on 5aa8738 (CI) |
-| CI time | 20 minutes | 14 min 28 s, all 18 steps passing, on a clean clone of 5aa8738 with an empty HOME and nothing else running; 25 min 47 s on 545f0c7 beside a 10-thread detailed route and the top's global route | `.ci/run` |
+| CI time | 20 minutes | 14 min 28 s, all 18 steps passing, on a clean clone of 5aa8738 with an empty HOME and nothing else running, and 19 min 43 s on 9890e08 the same way; 25 min 47 s on 545f0c7 beside a 10-thread detailed route and the top's global route | `.ci/run` |
 
 ## RTL
 
