@@ -21,6 +21,8 @@
     "rtl/walker/stw_miss_table.sv",
     "rtl/walker/stw_mshr.sv",
     "rtl/walker/stw_picker.sv",
+    "rtl/walker/stw_round_robin_candidate.sv",
+    "rtl/walker/stw_round_robin_first.sv",
     "rtl/walker/stw_step_front.sv",
     "rtl/walker/stw_step_resolve.sv",
     "rtl/walker/stw_walker.sv",

@@ -21,6 +21,8 @@
     "build/eco/src/rtl/walker/stw_miss_table.sv",
     "build/eco/src/rtl/walker/stw_mshr.sv",
     "build/eco/src/rtl/walker/stw_picker.sv",
+    "build/eco/src/rtl/walker/stw_round_robin_candidate.sv",
+    "build/eco/src/rtl/walker/stw_round_robin_first.sv",
     "build/eco/src/rtl/walker/stw_step_front.sv",
     "build/eco/src/rtl/walker/stw_step_resolve.sv",
     "build/eco/src/rtl/walker/stw_walker.sv",

@@ -154,11 +154,14 @@ In each cycle the picker gives the slot to the first of these that wants it:
 1. a pending configuration command (descriptor write, miss action write or
    flush row)
 2. the slot kept empty for the tag write of a fill (section 3.6)
-3. a ready walk, including a replay, chosen round robin over the 64
-   contexts
+3. a ready walk, including a replay. Walks whose step has just come back
+   from S8 go first, in the order in which they came back. Walks woken by
+   a landing or by a freed read slot or line buffer follow, chosen round
+   robin over the 64 contexts, starting after the last woken walk taken.
 4. the head of the new-walk queue
-5. a walk blocked for want of a read slot or line buffer, the lowest
-   context first, which tries its step again (section 14.3)
+5. a walk blocked for want of a read slot or line buffer, which tries its
+   step again (section 14.3). It is chosen round robin over the 64
+   contexts, starting after the last walk sent to try again.
 
 A flush row is never given a slot kept for a fill, because both write the
 tag macro. A descriptor or miss action write does not touch the tag macro

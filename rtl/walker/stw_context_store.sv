@@ -67,10 +67,9 @@ module stw_context_store
   logic [CONTEXT_COUNT-1:0]    blocked_next;
   logic [CONTEXT_COUNT-1:0]    retry_first;
   logic [CONTEXT_COUNT-1:0]    retry_select;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [CONTEXT_WIDTH-1:0]    retry_index;
   logic                        retry_found;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CONTEXT_WIDTH-1:0]    retry_last_q;
 
   stw_decoder #(.WIDTH(CONTEXT_COUNT)) u_step_select (
     .enable (step_valid),
@@ -96,14 +95,24 @@ module stw_context_store
   end
 
   // A blocked walk waits for a freed read slot or line buffer. An issue slot
-  // that nothing else takes sends the lowest blocked walk to try again, so
-  // that a step is on its way to S8 when the next slot frees.
-  stw_find_first #(.WIDTH(CONTEXT_COUNT)) u_retry (
+  // that nothing else takes sends one blocked walk to try again, so that a
+  // step is on its way to S8 when the next slot frees. The blocked walks
+  // take these slots in turn, since the lowest alone could starve the rest.
+  stw_round_robin_first #(.WIDTH(CONTEXT_COUNT)) u_retry (
     .vector (blocked_q),
+    .last   (retry_last_q),
     .first  (retry_first),
     .index  (retry_index),
     .found  (retry_found)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_last_q <= CONTEXT_WIDTH'(CONTEXT_COUNT - 1);
+    end else if (retry && retry_found) begin
+      retry_last_q <= retry_index;
+    end
+  end
 
   assign retry_select = retry_first & {CONTEXT_COUNT{retry}};
   assign blocked_next = (blocked_q & ~retry_select) | (step_select & {CONTEXT_COUNT{step_block}});
@@ -157,7 +166,8 @@ module stw_context_store
     .index_q (free_context)
   );
 
-  stw_first_candidate #(.WIDTH(CONTEXT_COUNT)) u_wake (
+  // Woken walks in turn, for the same reason as the retry
+  stw_round_robin_candidate #(.WIDTH(CONTEXT_COUNT)) u_wake (
     .clk     (clk),
     .rst_n   (rst_n),
     .vector  (wake_q),
