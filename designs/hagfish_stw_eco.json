@@ -79,7 +79,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=missbound",
+      "+test=missbound,missorder",
       "+test=chains,cachedinvalid",
       "+test=joins,joinstall",
       "+test=errors",

@@ -68,7 +68,7 @@
     "instance": "dut.u_walker0",
     "plusargs": [
       "+test=workload",
-      "+test=missbound",
+      "+test=missbound,missorder",
       "+test=chains,cachedinvalid",
       "+test=joins,joinstall",
       "+test=errors",

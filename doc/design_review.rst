@@ -327,3 +327,33 @@ The findings are listed in the following table.
        23.9 ps at four CRC endpoints and the port register skew limit by
        11.8 ps (run 132), and the clock and setup ECO stage for them has
        not finished its route (run 134, record 32).
+
+3 Bench findings
+================
+
+Faults found with the bench on the built RTL are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 30 21
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - Every lookup misses at L = 100 and a lookup is offered in every
+       cycle. The picker takes the lowest woken context first, so each
+       freed read slot goes to a low context and a walk in a high context
+       waits until the load stops. Its lookup is starved for tens of
+       thousands of cycles.
+     - Serious
+     - A ready walk, a replay included, is chosen round robin over the 64
+       contexts (section 3.3).
+     - Open: ``+test=missbound,missorder``, whose ``missorder`` case
+       offers 15,000 lookups of random headers and fails when any result
+       is more than 20,000 cycles late. On the RTL of 80e10a7 it fails at
+       tag 0111, the 273rd lookup, and with the bound raised to 200,000
+       the longest wait is 50,291 cycles.

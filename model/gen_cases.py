@@ -87,6 +87,8 @@
 #   latency_figure [0]  1 one-table hit latency, 2 two-table hit latency
 #   held [0]            lookups accepted before the first read response of
 #                       the phase, at least
+#   max_wait [0]        clk cycles from a lookup's acceptance by which its
+#                       result must have returned, 0 for no bound
 
 import argparse
 import os
@@ -1545,6 +1547,40 @@ def gen_random(seed):
 
 
 # ----------------------------------------------------------------------------
+# missorder: sustained misses, no walk left waiting for a read slot
+# ----------------------------------------------------------------------------
+
+# The lookups take about 51,000 cycles at L = 100, so a lookup starved early
+# in the load passes the bound while the load still runs.
+MISSORDER_LOOKUPS = 15000
+MISSORDER_MAX_WAIT = 20000
+
+
+def gen_missorder():
+    run = Run("missorder", 1818)
+    run.phase("setup")
+    run.set_profile(0, [(word, True) for word in range(16)])
+    miss = model.end_action(run.random_payload())
+    run.set_miss(0, miss)
+    run.set_descriptor(60, table_base(60), 22, 0)
+    taken = set()
+    flows = []
+    for _ in range(MISSORDER_LOOKUPS):
+        flow, line = run.miss_flow(0, 60, taken)
+        taken.add(line)
+        assert run.expected(flow) == miss & model.MASK64
+        flows.append(flow)
+
+    # One read for each lookup, since no two share a line
+    run.phase("misses", latency=100, ooo=0, max_wait=MISSORDER_MAX_WAIT)
+    for flow in flows:
+        run.lookup(flow)
+    run.reads(None, MISSORDER_LOOKUPS, MISSORDER_LOOKUPS)
+    run.counters()
+    run.save()
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1565,6 +1601,7 @@ GENERATORS = {
     "apbreset": gen_apbreset,
     "random_1": lambda: gen_random(1),
     "random_2": lambda: gen_random(2),
+    "missorder": gen_missorder,
 }
 
 

@@ -862,7 +862,7 @@ module stw_tb;
       "result_drop_pct", "result_low", "result_high", "gap", "gap_random", "serial",
       "drain", "measure", "measure_skip", "measure_warm", "measure_cycles", "measure_tenths",
       "measure_least_tenths",
-      "latency_figure", "batch", "held", "result_wait", "result_hold": return 1;
+      "latency_figure", "batch", "held", "result_wait", "result_hold", "max_wait": return 1;
       default: return 0;
     endcase
   endfunction
@@ -973,6 +973,7 @@ module stw_tb;
     setting["latency_figure"] = 0;
     setting["batch"] = 0;
     setting["held"] = 0;
+    setting["max_wait"] = 0;
     for (int index = first + 1; index <= last; index++) begin
       if (records[index].kind == "S") begin
         if (!known_setting(records[index].word)) begin
@@ -986,6 +987,7 @@ module stw_tb;
     u_result.configure(setting["result_drop_pct"], setting["result_low"], setting["result_high"],
                        setting["result_wait"] != 0, setting["result_hold"] != 0,
                        32'(base_seed * 104729 + phase * 17 + 3));
+    u_result.bound_waits(setting["max_wait"]);
     u_lookup.configure(setting["gap"], setting["gap_random"], setting["serial"] != 0, setting["batch"],
                        32'(base_seed * 1299709 + phase * 13 + 5));
 
@@ -1106,6 +1108,12 @@ module stw_tb;
         fail($sformatf("%0d error responses but only %0d host read error actions since reset",
                        u_host.errors_delivered_since_reset, u_result.read_errors_since_reset));
       end
+    end
+
+    // Longest wait under the bound
+    if (setting["max_wait"] != 0 && u_result.longest_wait >= 0) begin
+      $display("phase %s: longest wait %0d cycles (tag %04x), max_wait %0d", phase_name,
+               u_result.longest_wait, u_result.longest_tag, setting["max_wait"]);
     end
 
     // Host read counts

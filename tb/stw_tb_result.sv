@@ -41,6 +41,18 @@ module stw_tb_result (
   realtime      window_start [int];
   realtime      window_end [int];
 
+  // Lookups under a wait bound, oldest first
+  typedef struct {
+    int     tag;
+    longint accepted;
+    longint limit;
+  } waiter_t;
+
+  waiter_t      waiters [$];
+  longint       wait_limit = 0;
+  longint       longest_wait = -1;
+  int           longest_tag = 0;
+
   // --------------------------------------------------------------------------
   // Counts and errors
   // --------------------------------------------------------------------------
@@ -102,6 +114,13 @@ module stw_tb_result (
 
   task automatic close_window(input int phase);
     window_end[phase] = $realtime;
+  endtask
+
+  // Every lookup accepted from now on must return within limit cycles, 0
+  // for no bound
+  task automatic bound_waits(input longint limit);
+    wait_limit = limit;
+    longest_wait = -1;
   endtask
 
   function automatic longint latency_of(input int tag);
@@ -269,6 +288,9 @@ module stw_tb_result (
         accepted_cycle[tag] = cycle;
         accepted_time[tag] = $realtime;
         pending++;
+        if (wait_limit > 0) begin
+          waiters.push_back('{tag, cycle, wait_limit});
+        end
       end
     end
 
@@ -331,9 +353,26 @@ module stw_tb_result (
           fail($sformatf("tag %04x returned %032x, expected %032x%s: %s", tag, result_action,
                          expect_action[tag], after, reason));
         end
+        if (wait_limit > 0 && cycle - accepted_cycle[tag] > longest_wait) begin
+          longest_wait = cycle - accepted_cycle[tag];
+          longest_tag = tag;
+        end
         tag_state[tag] = STATE_RETURNED;
         pending--;
       end
+    end
+
+    // Wait bound, checked every cycle so that a starved lookup is caught
+    // while the load still runs. A waiter whose tag was accepted again has
+    // returned in between.
+    while (waiters.size() > 0 && (tag_state[waiters[0].tag] != STATE_PENDING
+                                  || accepted_cycle[waiters[0].tag] != waiters[0].accepted)) begin
+      void'(waiters.pop_front());
+    end
+    if (waiters.size() > 0 && cycle - waiters[0].accepted > waiters[0].limit) begin
+      fail($sformatf("tag %04x accepted at cycle %0d still has no result after %0d cycles, max_wait %0d",
+                     waiters[0].tag, waiters[0].accepted, cycle - waiters[0].accepted, waiters[0].limit));
+      void'(waiters.pop_front());
     end
 
     // Core reset ends every walk without a result
