@@ -303,3 +303,18 @@ as before, ``corereset`` included. ``make eco-source`` then applied all
 three patches without offset or fuzz, and ``signoff run
 signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed (3
 checks, 15 of 15 bench items).
+
+5.7 On the missorder case
+-------------------------
+
+Commit 82cebd8 added the bench case ``missorder``, the phase setting
+``max_wait`` and two lines of the generator's header, so the bench patch
+no longer applied exactly. It was made again on that commit with the same
+content. Applied there, its generator writes every case file of main byte
+for byte as before, ``missorder`` included, and ``tests/test_model.py``
+passes. ``make eco-source`` then applied all three patches without offset
+or fuzz. ``signoff run signoff/stw_walker_eco.toml --only design,bench -j
+4`` passed the design check and 14 of 15 bench items. The generation run
+passed, and ``+test=missbound,missorder`` failed at the ``missorder``
+wait bound (tag 0111 without a result 20,001 cycles after its
+acceptance), as it fails on main, because the ECO keeps main's picker.
