@@ -345,15 +345,13 @@ table.
      - Covered by
    * - R22
      - Every lookup misses at L = 100 and a lookup is offered in every
-       cycle. The picker takes the lowest woken context first, so each
-       freed read slot goes to a low context and a walk in a high context
-       waits until the load stops. Its lookup is starved for tens of
-       thousands of cycles.
+       cycle. The picker took the lowest woken context first, and an idle
+       slot retried the lowest blocked walk, so each freed read slot went
+       to a low context and a walk in a high context waited until the
+       load stopped.
      - Serious
-     - A ready walk, a replay included, is chosen round robin over the 64
-       contexts (section 3.3).
-     - Open: ``+test=missbound,missorder``, whose ``missorder`` case
-       offers 15,000 lookups of random headers and fails when any result
-       is more than 20,000 cycles late. On the RTL of 80e10a7 it fails at
-       tag 0111, the 273rd lookup, and with the bound raised to 200,000
-       the longest wait is 50,291 cycles.
+     - Woken walks and the retry of blocked walks are chosen round robin
+       over the 64 contexts (specification 3.3, items 3 and 5).
+     - ``+test=missbound,missorder``, which fails when a result is more
+       than 20,000 cycles late. It fails on the earlier picker at the
+       273rd lookup. The longest wait on the mend is 3,078 cycles.

@@ -940,6 +940,13 @@ for the woken walks' steps, about 12 cycles, and the figure was 27.3. A
 slot held until the last replay, about 16 cycles after the landing, would
 give only 32 x 100 / 126 = 25.4.
 
+Under this load every walk blocked for a read slot gets its turn, because
+woken and blocked walks are taken round robin (section 3.3). With a
+lookup offered in every cycle and every lookup missing at L = 100, no
+result may come later than 20,000 cycles after its lookup was accepted
+(``+test=missbound,missorder``). The bench measures a longest wait of
+3,078 cycles over 15,000 lookups.
+
 The read address channel takes at most one read per cycle, so a larger
 ``MSHR_COUNT`` gains nothing once 4 x ``MSHR_COUNT`` reaches L + 7.
 

@@ -61,6 +61,7 @@ run record:
 | 2aed38f | The fill router's line register loads every cycle | setup at global route, run 109 |
 | 8c9803c | Five new-walk queue entries and dispatcher credits for each walker | bench `config,configrate` (fails on e861a61) |
 | 80e10a7 | An issue slot that nothing else takes sends the lowest blocked walk to try its step again (specification 3.3, item 5) | bench `missbound`, 26.9 against at least 29.1 on the earlier picker |
+| 4c9db72 | Woken walks and the retry of blocked walks are chosen round robin over the 64 contexts (specification 3.3, items 3 and 5) | bench `missbound,missorder`: a result 20,000 cycles late at the 273rd lookup on eed2595; longest wait 3,078 cycles on the mend |
 
 ## Status
 
@@ -118,9 +119,6 @@ Open, each listed in `signoff/pending` with its figure:
   execute .../test=config.sh: Text file busy`, before any mutant ran; the
   same checks run again on the same clone passed (record 30). CI has no
   retry, so a repeat of that error fails it.
-- The picker takes ready walks from a FIFO, oldest first, ahead of woken
-  walks, while section 3.3 of the specification chooses a ready walk
-  round robin over the 64 contexts. No case checks the order.
 - Walker mutants that survive on the current RTL (run 132): 17 (walk state
   macro write enable held high), 19 (tag macro enable held high), 20 (a
   waiter count constant), 29 (a clock gate enable's reset term), and on
