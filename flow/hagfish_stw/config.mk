@@ -117,11 +117,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STW_SDC                = $(STW_ROOT)/constraints/hagfish_stw_func.sdc
 export SETUP_SLACK_MARGIN     = 10
 
-# With a margin of 6 ps the routed top missed hold by 3.7 ps at the fast
-# corner at three scan inputs into the walkers (run 125), so sign-off read
-# those paths about 10 ps below the global route's estimate: 12 ps, as in
-# the walker.
-export HOLD_SLACK_MARGIN      = 12
+# A margin of 12 ps made the clock tree's repair insert 5,902 hold buffers,
+# most on the buses into the walkers, and the global route then read setup
+# -166.6 ps (run 133). With 6 ps the routed top met setup and missed hold
+# by 3.7 ps at only three scan inputs into the walkers (run 125), which the
+# threshold voltage stage after the route can mend.
+export HOLD_SLACK_MARGIN      = 6
 
 # Buffer removal in repair_timing crashed the global route step of run 133
 # (signal 11 in grt::GlobalRouter::removeNet under UnbufferMove), so repair

@@ -138,10 +138,11 @@ export HOLD_SLACK_MARGIN      = 12
 export SLEW_MARGIN            = 35
 
 # A port register clocked further than this ahead of the port registers'
-# mean gets a clock delay (port_clocks.tcl). It leaves 15 ps of the 50 ps
-# port skew limit for the flow's estimate, whose mean reads up to 18 ps
-# later than sign-off's.
-export PORT_SKEW_MARGIN       = 35
+# mean gets a clock delay (port_clocks.tcl). At 35 ps sign-off read the
+# retire registers 62 ps ahead of the mean on the routed walker (run 132),
+# 27 ps more than the tree stage had left, so 20 ps keeps them inside the
+# 50 ps limit with 3 ps to spare.
+export PORT_SKEW_MARGIN       = 20
 
 # ----------------------------------------------------------------------------
 # Routing
