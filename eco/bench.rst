@@ -304,17 +304,17 @@ three patches without offset or fuzz, and ``signoff run
 signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed (3
 checks, 15 of 15 bench items).
 
-5.7 On the missorder case
--------------------------
+5.7 On the missorder case and the round-robin picker
+----------------------------------------------------
 
 Commit 82cebd8 added the bench case ``missorder``, the phase setting
-``max_wait`` and two lines of the generator's header, so the bench patch
-no longer applied exactly. It was made again on that commit with the same
-content. Applied there, its generator writes every case file of main byte
-for byte as before, ``missorder`` included, and ``tests/test_model.py``
-passes. ``make eco-source`` then applied all three patches without offset
-or fuzz. ``signoff run signoff/stw_walker_eco.toml --only design,bench -j
-4`` passed the design check and 14 of 15 bench items. The generation run
-passed, and ``+test=missbound,missorder`` failed at the ``missorder``
-wait bound (tag 0111 without a result 20,001 cycles after its
-acceptance), as it fails on main, because the ECO keeps main's picker.
+``max_wait`` and two lines of the generator's header, and commit 4c9db72
+added two walker files to the source lists, so the bench patch no longer
+applied exactly. The doc patch moved by three lines with section 3.3 of
+the specification. Both were made again on commit cc135d8 with the same
+content. Applied there, the bench patch's generator writes every case file
+of main byte for byte, ``missorder`` included. ``make eco-source`` then
+applied all three patches without offset or fuzz, and ``signoff run
+signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed all
+three checks, the bench with 15 of 15 items, ``missbound,missorder``
+among them.

@@ -96,10 +96,10 @@ index e61b8a7..d156818 100644
  6.3 Flush
  ---------
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 62ca551..40163f9 100644
+index 97b6f0d..ea93585 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -192,12 +192,15 @@ S0    Pick a ready walk or the new walk. Read the walk's current table from
+@@ -195,12 +195,15 @@ S0    Pick a ready walk or the new walk. Read the walk's current table from
  S1    Read the key and the descriptor, or write the key of a new walk.
  S2    CRC-32, first half of the XOR tree.
  S3    CRC-32, second half. Form the bucket, the set and the tag.
@@ -118,7 +118,7 @@ index 62ca551..40163f9 100644
  S8    Decode the action and end the step. Write the walk state. Set the
        ready bit of a walk that continues.
  ===== ========================================================================
-@@ -220,7 +223,7 @@ Jump in the walk's first to seventh table  The next table is written and the
+@@ -223,7 +226,7 @@ Jump in the walk's first to seventh table  The next table is written and the
                                             walk is ready.
  Jump in the walk's eighth table            The walk retires with the chain
                                             error.
@@ -127,7 +127,7 @@ index 62ca551..40163f9 100644
                                             (section 5.2).
  Cache miss, read slot and buffer free      A read slot and a line buffer are
                                             allocated and a host read is queued.
-@@ -277,8 +280,10 @@ merged tag row in S4 of slot r+1 (cycle r+5). A step issued in slot r-1 or
+@@ -280,8 +283,10 @@ merged tag row in S4 of slot r+1 (cycle r+5). A step issued in slot r-1 or
  earlier reads both the old tag and the old data. A step issued in slot r+2
  or later reads both the new tag and the new data. Slot r+1 carries no step,
  because such a step would read the tag macro in the cycle of the tag write.
@@ -140,7 +140,7 @@ index 62ca551..40163f9 100644
  
  4 Entry cache
  =============
-@@ -313,36 +318,67 @@ way to be replaced next.
+@@ -316,36 +321,67 @@ way to be replaced next.
  -------------
  
  A step reads the tag row of its set in S4. In S5 it hits way w when that way
@@ -223,7 +223,7 @@ index 62ca551..40163f9 100644
  
  5 Read slots and line buffers
  =============================
-@@ -382,10 +418,10 @@ line         512   The entry as read
+@@ -385,10 +421,10 @@ line         512   The entry as read
  5.2 Joins
  ---------
  
@@ -238,7 +238,7 @@ index 62ca551..40163f9 100644
  
  ============================== ===============================================
  Join                           Outcome
-@@ -396,10 +432,12 @@ In the cycle the line lands    The walk becomes ready at once.
+@@ -399,10 +435,12 @@ In the cycle the line lands    The walk becomes ready at once.
  After the line has landed      The walk becomes ready at once.
  ============================== ===============================================
  
@@ -255,7 +255,7 @@ index 62ca551..40163f9 100644
  
  5.3 Replay
  ----------
-@@ -478,10 +516,71 @@ of a flush is given in doc/interface.rst, section 6.3.
+@@ -481,10 +519,71 @@ of a flush is given in doc/interface.rst, section 6.3.
  7.2 Generation rule
  -------------------
  
