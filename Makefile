@@ -38,6 +38,22 @@ $(TOP_WALKER_VIEWS)/stw_walker_%.lib: $(BUILD)/stw_walker/placed.odb flow/stw_wa
 	  openroad -exit -no_init -threads $(WALKER_VIEW_THREADS) -no_splash flow/stw_walker/abstract.tcl >$(TOP_WALKER_VIEWS)/abstract_$*.log 2>&1
 	python3 flow/stw_walker/ideal_clock.py $@
 
+# Views of the walker with its clock tree, on placement estimates, for the
+# top's clock tree and global route. They come about two hours before the
+# routed walker's, whose detailed route the top's then runs beside.
+WALKER_CTS_VIEWS := $(abspath $(BUILD)/stw_walker/views-cts)
+WALKER_CTS_FILES := $(foreach corner,slow fast typ,$(WALKER_CTS_VIEWS)/stw_walker_$(corner).lib)
+
+.PHONY: walker-views-cts
+walker-views-cts: $(WALKER_CTS_FILES)
+
+$(WALKER_CTS_VIEWS)/stw_walker_%.lib: $(BUILD)/stw_walker/cts.odb flow/stw_walker/abstract.tcl constraints/stw_walker_func.sdc
+	mkdir -p $(WALKER_CTS_VIEWS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ABSTRACT_CORNER=$* WALKER_DB=$(abspath $<) \
+	  WALKER_CLOCK_TREE=1 \
+	  WALKER_SDC=$(CURDIR)/constraints/stw_walker_func.sdc OUT=$(WALKER_CTS_VIEWS) \
+	  openroad -exit -no_init -threads $(WALKER_VIEW_THREADS) -no_splash flow/stw_walker/abstract.tcl >$(WALKER_CTS_VIEWS)/abstract_$*.log 2>&1
+
 # Views of the routed walker, with its clock tree and extracted parasitics
 WALKER_FINAL_VIEWS := $(abspath $(BUILD)/stw_walker/views-final)
 WALKER_FINAL_FILES := $(foreach corner,slow fast typ,$(WALKER_FINAL_VIEWS)/stw_walker_$(corner).lib)

@@ -12,10 +12,12 @@ TOP_REPORTS := $(TOP_BUILD)/reports/asap7/hagfish_stw/base
 TOP_CORES   ?= 3
 
 # The walker's views: LEF, and Liberty for each corner. Synthesis and
-# placement read the placed walker's views, with an ideal clock; the clock
-# tree and every later stage read the routed walker's, with its insertion
-# delay.
+# placement read the placed walker's views, with an ideal clock. The clock
+# tree and the global route read the views of the walker's own tree, with
+# its insertion delay on placement estimates, and the detailed route and
+# every later stage read the routed walker's.
 TOP_WALKER_VIEWS       ?= $(abspath $(BUILD)/stw_walker/views)
+TOP_WALKER_VIEWS_CTS   ?= $(abspath $(BUILD)/stw_walker/views-cts)
 TOP_WALKER_VIEWS_FINAL ?= $(abspath $(BUILD)/stw_walker/views-final)
 
 # DFFHQx4 has no scan twin; the platform overwrites a DONT_USE_CELLS set in
@@ -35,6 +37,7 @@ TOP_EARLY = $(TOP_ORFS) WALKER_VIEWS=$(TOP_WALKER_VIEWS)
 
 # The platform's own targets would rebuild synthesis once the views change,
 # so the later stages call its do- targets, which check no inputs.
+TOP_MID  = $(TOP_ORFS) WALKER_VIEWS=$(TOP_WALKER_VIEWS_CTS)
 TOP_LATE = $(TOP_ORFS) WALKER_VIEWS=$(TOP_WALKER_VIEWS_FINAL)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
@@ -57,12 +60,12 @@ top-place: top-floorplan
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/placed.sdc
 
-top-cts: top-place walker-views-final
-	$(TOP_LATE) do-cts
+top-cts: top-place walker-views-cts
+	$(TOP_MID) do-cts
 
 # The project's own global route step, with repair on the route's parasitics
 top-grt: top-cts
-	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_MID) run RUN_SCRIPT=$(CURDIR)/flow/common/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Detailed route, the route repair on extracted parasitics (route_eco.tcl,
 # as in the walker) when TOP_ROUTE_REPAIR is 1, then threshold voltage swaps,
@@ -81,7 +84,7 @@ define top_route_repair
 	done
 endef
 
-top-route: top-grt
+top-route: top-grt walker-views-final
 	$(TOP_LATE) do-5_2_route
 	$(if $(filter 1,$(TOP_ROUTE_REPAIR)),$(top_route_repair))
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco

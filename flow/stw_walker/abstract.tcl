@@ -37,14 +37,21 @@ set handle [open $sdc w]
 puts $handle [exec grep -v set_driving_cell $::env(WALKER_SDC)]
 close $handle
 # A routed walker is read with its propagated clock tree and extracted
-# parasitics, so that its arcs carry the insertion delay. An earlier one is
-# read with placement estimates and an ideal clock.
+# parasitics, so that its arcs carry the insertion delay. A walker with its
+# tree but no route is read with the tree and placement estimates. An
+# earlier one is read with placement estimates and an ideal clock.
 source $platform/setRC.tcl
+set clock_tree [expr {[info exists ::env(WALKER_SPEF)] || [info exists ::env(WALKER_CLOCK_TREE)]}]
 if {[info exists ::env(WALKER_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(WALKER_SPEF)
+} elseif {$clock_tree} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   read_sdc $sdc
   estimate_parasitics -placement
@@ -87,7 +94,7 @@ puts "abstract: max_transition $pin_transition ps on $count input pins"
 # its clock tree paths, 190 ps apart on the routed walker. The port budgets
 # count from the mean arrival, so both paths are set to the mean and the top
 # balances each walker pin to it.
-if {[info exists ::env(WALKER_SPEF)]} {
+if {$clock_tree} {
   set rise 0.0
   set fall 0.0
   set count 0
