@@ -180,7 +180,12 @@ $(WALKER_BUILD)/setup.odb: $(WALKER_BUILD)/eco.odb $(WALKER_BUILD)/setup.inputs
 	done
 	cp $(WALKER_RESULTS)/5_2_route.odb $@
 
-$(WALKER_BUILD)/routed.odb: $(WALKER_BUILD)/setup.odb
+# The fill starts from the threshold voltage database, or from the clock
+# and setup ECO stage's with WALKER_SETUP_ECO = 1, since the incremental
+# route of that stage has not yet been seen to end.
+WALKER_SETUP_ECO ?= 0
+WALKER_FILL_FROM := $(if $(filter 1,$(WALKER_SETUP_ECO)),$(WALKER_BUILD)/setup.odb,$(WALKER_BUILD)/eco.odb)
+$(WALKER_BUILD)/routed.odb: $(WALKER_FILL_FROM)
 	cp $< $(WALKER_RESULTS)/5_2_route.odb
 	$(WALKER_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(WALKER_RESULTS)/5_route.odb $@
