@@ -37,7 +37,7 @@ WALKER_FLOOR_IN = flow/stw_walker/config.mk flow/common/scan_swap.tcl \
 WALKER_PLACE_IN = flow/common/scan_stitch.tcl flow/common/supplies.tcl flow/stw_walker/corridor.tcl \
                   flow/stw_walker/post_resize.tcl
 WALKER_CTS_IN   = flow/common/pre_cts.tcl flow/stw_walker/pre_cts.tcl flow/stw_walker/clock_rooms.tcl \
-                  flow/stw_walker/post_cts.tcl flow/common/port_clocks.tcl \
+                  flow/stw_walker/post_cts.tcl flow/common/port_clocks.tcl flow/stw_walker/gated_skew.tcl \
                   flow/stw_walker/corridor.tcl
 
 .PHONY: walker-synth walker-floorplan walker-place walker-cts walker-grt walker-drt walker-repair walker-eco walker-setup-eco walker-route walker-final
