@@ -40,7 +40,7 @@ TOP_EARLY = $(TOP_ORFS) WALKER_VIEWS=$(TOP_WALKER_VIEWS)
 TOP_MID  = $(TOP_ORFS) WALKER_VIEWS=$(TOP_WALKER_VIEWS_CTS)
 TOP_LATE = $(TOP_ORFS) WALKER_VIEWS=$(TOP_WALKER_VIEWS_FINAL)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-drt top-route top-final
 .PHONY: top-ci top-report top-image top-image-routed top-ir top-congestion top-clean
 
 # ----------------------------------------------------------------------------
@@ -84,8 +84,12 @@ define top_route_repair
 	done
 endef
 
-top-route: top-grt walker-views-final
-	$(TOP_LATE) do-5_2_route
+# The detailed route reads no timing, so it runs on the clock tree's views
+# beside the walker's last stages
+top-drt: top-grt
+	$(TOP_MID) do-5_2_route
+
+top-route: top-drt walker-views-final
 	$(if $(filter 1,$(TOP_ROUTE_REPAIR)),$(top_route_repair))
 	$(TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco
 	$(TOP_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
