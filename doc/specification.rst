@@ -957,6 +957,16 @@ binding limit while (``MSHR_COUNT`` + 4) / (L + 23) is at least
 7 cycles. The miss-bound figure is measured with a host latency that meets
 this bound.
 
+With ``result_ready`` held low and every lookup missing, each walker retires
+a walk into each of its eight result FIFO entries and the result port
+register takes one more. Each line buffer then holds a landed line whose walk
+replays for want of a result credit, so the block sends exactly 4 x
+(``MSHR_COUNT`` + 4 + 8) + 1 = 81 host reads and then stops until the results
+move. The bench reads READS during two such holds in a row, with the line
+buffers freed in between (``+test=missbound``, phases results_held and
+results_held_again), so a line buffer that is never freed leaves the count
+short.
+
 14.4 Cells and area
 -------------------
 

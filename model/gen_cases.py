@@ -441,6 +441,14 @@ def gen_workload():
 MISSBOUND_TENTHS = 295
 MISSBOUND_LEAST_TENTHS = 291
 
+# With result_ready held low, each walker retires a walk into each of its
+# eight result FIFO entries and the port register takes one more. Each line
+# buffer then holds a landed line whose walk replays for want of a result
+# credit, so the block sends exactly 4 x (8 + 12) + 1 reads and stops. A
+# line buffer that is never freed leaves the count short.
+HELD_LOOKUPS = 100
+HELD_READS = 81
+
 
 def gen_missbound():
     run = Run("missbound", 202)
@@ -460,6 +468,18 @@ def gen_missbound():
         run.lookup(flow)
     run.reads(None, count)
     run.counters()
+
+    # Results held twice, the line buffers freed in between
+    reads = count
+    for name in ("results_held", "results_held_again"):
+        run.phase(name, ooo=0, result_hold=1)
+        for _ in range(HELD_LOOKUPS):
+            flow, line = run.miss_flow(0, 30, taken)
+            taken.add(line)
+            run.lookup(flow)
+        run.event(0, "idle", "1000")
+        run.event(0, "read", "%03x" % model.REG_READS, "%08x" % (reads + HELD_READS))
+        reads += HELD_LOOKUPS
     run.save()
 
 
