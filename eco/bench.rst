@@ -312,7 +312,8 @@ Commit 82cebd8 added the bench case ``missorder``, the phase setting
 added two walker files to the source lists, so the bench patch no longer
 applied exactly. The doc patch moved by three lines with section 3.3 of
 the specification. Both were made again on commit cc135d8 with the same
-content. Applied there, the bench patch's generator writes every case file
+content, and the bench patch once more on commit a57b28c, whose two new
+``missbound`` phases moved its last two generator hunks by 20 lines. Applied there, the bench patch's generator writes every case file
 of main byte for byte, ``missorder`` included. ``make eco-source`` then
 applied all three patches without offset or fuzz, and ``signoff run
 signoff/stw_walker_eco.toml --only lock,design,bench -j 3`` passed all
