@@ -137,12 +137,12 @@ export HOLD_SLACK_MARGIN      = 12
 # therefore keeps 35% below the limit (208 ps, 293 ps after that gap).
 export SLEW_MARGIN            = 35
 
-# A port register clocked further than this ahead of the port registers'
-# mean gets a clock delay (port_clocks.tcl). At 35 ps sign-off read the
-# retire registers 62 ps ahead of the mean on the routed walker (run 132),
-# 27 ps more than the tree stage had left, so 20 ps keeps them inside the
-# 50 ps limit with 3 ps to spare.
-export PORT_SKEW_MARGIN       = 20
+# A port register clocked further than this ahead of the mean of all
+# registers gets a clock delay at its own pin (port_clocks.tcl), after the
+# gates of early port register branches have had theirs (gated_skew.tcl).
+# It leaves 15 ps of the 50 ps port skew limit for the gap between the tree
+# step and sign-off.
+export PORT_SKEW_MARGIN       = 35
 
 # ----------------------------------------------------------------------------
 # Routing

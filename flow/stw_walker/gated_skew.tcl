@@ -1,17 +1,25 @@
 # ============================================================================
 # gated_skew.tcl
-# Clock delay for early gated branches on tight setup paths
+# Clock delay for early gated clock branches
 # ============================================================================
 
 # The tree builder balances each clock gate's subtree against the ungated
-# leaves only roughly. In run 135 the CRC partial registers behind their gate
-# took the clock 95 ps before the S2 control register that launches into
-# them, and that skew alone made the worst setup paths of the walker at
-# global route. A gate whose registers capture a path within 40 ps of a
-# setup miss, on placement estimates, from a launch clocked more than 10 ps
-# later gets clock buffers at its output, one at a time, while the paths
-# that its own registers launch keep 15 ps beyond the next buffer's delay
-# (about 25 ps).
+# leaves only roughly, and two kinds of branch suffer from it. The retire
+# register's 144 flops hang on one gate and took the clock about 30 ps ahead
+# of the mean of all registers at the tree step and 62 ps ahead at sign-off
+# (run 132), against the 50 ps port skew limit. Delaying each of them at
+# its own pin put 44 buffers into the densest cells at the spine edge, where
+# the detailed route of run 135 kept about 150 violations. A gate whose
+# registers are mostly port registers and are clocked more than 10 ps
+# ahead of the mean therefore gets clock buffers at its output instead.
+#
+# In run 135 the CRC partial registers behind their gate took the clock
+# 95 ps before the S2 control register that launches into them, and that
+# skew alone made the worst setup paths of the walker at global route. A
+# gate whose registers capture a path within 40 ps of a setup miss, on
+# placement estimates, from a launch clocked more than 10 ps later gets
+# clock buffers at its output, one at a time, while the paths that its own
+# registers launch keep 15 ps beyond the next buffer's delay (about 25 ps).
 set skew_limit 10.0
 set skew_slack 40.0
 set skew_keep  15.0
@@ -79,6 +87,88 @@ proc gated_registers {gate} {
   return $registers
 }
 
+proc delay_gate {gate cell name} {
+  set output [$gate findITerm GCLK]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$output getAvgXY] found x y
+  insert_buffer -buffer_cell $cell -net [get_nets [[$output getNet] getName]] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+  sta::find_timing
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+# ----------------------------------------------------------------------------
+# Early port register branches
+# ----------------------------------------------------------------------------
+sta::find_timing
+set port_limit 10.0
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend inputs $port
+  }
+}
+set port_cells [dict create]
+foreach cell [concat \
+    [sta::get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [sta::get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+set port_gates [dict create]
+dict for {name flag} $port_cells {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate [clock_gate_of $inst]
+  if {$gate ne "NULL"} {
+    dict set port_gates $gate 1
+  }
+}
+set port_delayed 0
+dict for {gate flag} $port_gates {
+  set registers [gated_registers $gate]
+  set ports 0
+  foreach register $registers {
+    if {[dict exists $port_cells $register]} {
+      incr ports
+    }
+  }
+  if {2 * $ports < [llength $registers]} {
+    continue
+  }
+  set pins  [get_pins [lmap register $registers {string cat $register /CLK}]]
+  set count 0
+  set mean  [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+  set early [expr {$mean - [mean_arrival $pins]}]
+  set start $early
+  while {$early > $port_limit && $count < 3} {
+    delay_gate $gate $skew_cell port_branch_delay_${port_delayed}_$count
+    set mean  [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+    set early [expr {$mean - [mean_arrival $pins]}]
+    incr count
+  }
+  puts [format "gated_skew: %s, %d of %d registers at ports, %.1f ps ahead of the mean, %d buffers, %.1f ps after" \
+    [$gate getName] $ports [llength $registers] $start $count $early]
+  if {$count} {
+    incr port_delayed
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Gates to delay
 # ----------------------------------------------------------------------------
@@ -109,9 +199,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $skew_slack -group_pa
 # ----------------------------------------------------------------------------
 # Delay buffers
 # ----------------------------------------------------------------------------
-set block  [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-set added  0
+set added 0
 dict for {gate skew} $gates {
   set name      [$gate getName]
   set registers [get_cells [gated_registers $gate]]
@@ -128,13 +216,7 @@ dict for {gate skew} $gates {
     if {$launch eq "" || $launch < $skew_keep + 25.0} {
       break
     }
-    set output [$gate findITerm GCLK]
-    lassign [$output getAvgXY] found x y
-    insert_buffer -buffer_cell $skew_cell -net [get_nets [[$output getNet] getName]] \
-      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-      -buffer_name gated_skew_${added}_$count -net_name gated_skew_net_${added}_$count
-    estimate_parasitics -placement
-    sta::find_timing
+    delay_gate $gate $skew_cell gated_skew_${added}_$count
     set after [pin_arrival $first_clock]
     set delayed [expr {$delayed + $after - $before}]
     incr count
@@ -145,4 +227,4 @@ dict for {gate skew} $gates {
     incr added
   }
 }
-puts "gated_skew: [dict size $gates] clock gates with early captures, $added delayed"
+puts "gated_skew: $port_delayed port register branches and $added capture branches delayed"

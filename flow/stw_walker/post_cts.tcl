@@ -199,8 +199,8 @@ estimate_parasitics -placement
 proc refresh_parasitics {} {
   estimate_parasitics -placement
 }
-source [file join [file dirname [info script]] .. common port_clocks.tcl]
 source [file join [file dirname [info script]] gated_skew.tcl]
+source [file join [file dirname [info script]] .. common port_clocks.tcl]
 
 source [file join [file dirname [info script]] corridor.tcl]
 repair_timing_helper
