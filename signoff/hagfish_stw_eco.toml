@@ -161,6 +161,12 @@ modes  = ["func"]
 reason = "the APB reset pin, asserted asynchronously and released through u_apb_reset_sync"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_walker*.scan_in"]
+reason = "the walkers' chain inputs come straight from the scan ports, which the functional mode leaves untimed for setup; scan_en is 0 in that mode, so no walker captures them, and the shift mode times them"
+
+[[crossing]]
 scheme = "other"
 from   = ["rst_n", "apb_rst_n"]
 modes  = ["shift"]
