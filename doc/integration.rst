@@ -246,8 +246,12 @@ The walker's abstract and timing views for the top are written from the
 walker's placed database by ``make walker-views``, one corner in each
 session, from an SDC without a driving cell on the clock. Until the
 walker's clock tree exists the views give an ideal clock at its pin, so
-timing across the boundary is an estimate. The views that the chip takes
-are listed in section 5.
+timing across the boundary is an estimate. The top's clock tree and global
+route read views written the same way from the walker's clock tree on
+placement estimates (``make walker-views-cts``), which carry the walker's
+mean register arrival. The top's later stages and its sign-off read the
+routed walker's views (``make walker-views-final``). The views that the
+chip takes are listed in section 5.
 
 5 Hand-off views
 ================

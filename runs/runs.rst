@@ -155,6 +155,10 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 132 stw_walker   sign-off         -23.9     -52.0     -4.7      0        0        52,123    9,493
 133 hagfish_stw  global route     -166.6    n/a       -52.6     0        n/a      n/a       n/a
 134 stw_walker   detailed route   -6.0      -10.6     +4.1      n/a      n/a      n/a       n/a
+135 stw_walker   detailed route   -20.3     -91.2     +8.4      0        198      n/a       n/a
+136 hagfish_stw  sign-off (part)  -2.9      -2.9      -60.7     0        0        54,014    n/a
+137 stw_walker   global route     -10.5     -44.4     +10.2     0        n/a      n/a       n/a
+138 stw_walker   global route     -27.1     -105.5    +8.8      0        n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -362,6 +366,16 @@ violation), run 126 the walker with a
 flow-only fanout limit of 64 loads, stopped at global route, and run 127
 the ECO's cones in run 124's routed walker, proved and not routed, and
 run 128 flat timing across runs 125 and 124 (record 30).
+Runs 129 to 134 are described in records 31 and 32. Run 135 is the walker
+built from synthesis on the round-robin picker (commit 4c9db72); its
+WNS, TNS and hold are the global route's and its DRC figure the router's
+count when its detailed route was stopped in the 11th iteration. Run 136
+is the top on run 135's views, routed and taken through the sign-off
+command on the views of run 135's clock tree; its hold is the removal
+miss, its DRC figure the router's count, and its DRC, LVS, power and IR
+checks did not run without the walker's GDS. Runs 137 and 138 are run
+135's placement with the clock gate delays of ``gated_skew.tcl``, stopped
+at global route (record 33).
 
 2 Records
 =========
@@ -439,6 +453,9 @@ Record                         Decision
 32_retry_rebuild.rst           Blocked walk retry for the miss-bound figure;
                                corridor band of one row a net; walker clock
                                and setup ECO stage
+33_round_robin_rebuild.rst     Round-robin picker; early clock gate branches
+                               delayed at the gate; the top routed on the
+                               current RTL; walker route not converged
 ============================== =================================================
 
 3 RTL freeze
