@@ -203,7 +203,12 @@ because the top's recorded figures were not renewed on these views.
 Against the figures stated before the mends, the top's slew is 3 pins at
 the slow corner (23 before 27f4467, 25 in run 125). The removal miss is
 worse than run 125's -4.3 ps, and the hold repair at global route did not
-reach it (section 5). Flat timing was not run, so the -87.2 ps at 19
+reach it (section 5). In sign-off's report the port delay counts from a
+result FIFO register clocked at 683.0 ps, the reset pin reaches
+``u_core_reset_sync.meta_q_reg`` 106 ps later, and that synchronizer's
+clock arrives at 805.4 ps on a late leaf of the register tree, so the
+removal check misses by 60.7 ps. Either a delay on the reset net or an
+earlier leaf for the synchronizer would mend it; neither was tried. Flat timing was not run, so the -87.2 ps at 19
 endpoints of before 27f4467 has no new figure to compare with.
 
 6 Not run
