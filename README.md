@@ -50,7 +50,7 @@ by 10%, so every timing and power figure is an estimate.
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 31,564 synthesized (Yosys), 54,014 final without taps (run 136) | run 136 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 19 of 20 on the control signals (walker); 27 of 30, and 15 of 20 on the control signals (top) | CI on a clean clone of c885106 |
 | Coverage of lines and branches | 90% | walker 100% and 99.4%, top 99.4% and 99.0% | CI on a clean clone of c885106 |
-| CI time | 20 minutes | 16 min 35 s, all 18 steps passing, on a clean clone of c885106 with an empty HOME, beside the top's threshold voltage stage and final report; 14 min 28 s on 5aa8738 with nothing else running | `.ci/run` |
+| CI time | 20 minutes | 14 min 9 s, all 18 steps passing, on a clean clone of 8e13a85 with an empty HOME and nothing else running; 16 min 35 s on c885106 beside the top's threshold voltage stage and final report | `.ci/run` |
 
 ## RTL
 
@@ -111,7 +111,9 @@ Open, each listed in `signoff/pending` with its figure:
   the top has no GDS. The crossings check found the 32 scan port inputs
   of the walkers' chains unlisted, and passes with the entry now in
   `signoff/hagfish_stw.toml` (rerun of that check alone). The record check
-  fails because the top's recorded figures were not renewed.
+  fails because the top's recorded figures were not renewed. Its own
+  floorplan and SLVT checks pass on run 136; its scan shift simulation
+  needs the routed walker's database and was not run.
 - The top's `levels` check stays open while the walker is open.
 - Flat timing was not run on the current RTL, since the walker has no
   routed layout. On the earlier RTL (runs 125 and 124) it failed setup by
