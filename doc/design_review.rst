@@ -354,4 +354,4 @@ table.
        over the 64 contexts (specification 3.3, items 3 and 5).
      - ``+test=missbound,missorder``, which fails when a result is more
        than 20,000 cycles late. It fails on the earlier picker at the
-       273rd lookup. The longest wait on the mend is 3,078 cycles.
+       273rd lookup. The longest wait on the mend is 2,654 cycles.

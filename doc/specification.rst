@@ -945,7 +945,7 @@ woken and blocked walks are taken round robin (section 3.3). With a
 lookup offered in every cycle and every lookup missing at L = 100, no
 result may come later than 20,000 cycles after its lookup was accepted
 (``+test=missbound,missorder``). The bench measures a longest wait of
-3,078 cycles over 15,000 lookups.
+2,654 cycles over 9,000 lookups.
 
 The read address channel takes at most one read per cycle, so a larger
 ``MSHR_COUNT`` gains nothing once 4 x ``MSHR_COUNT`` reaches L + 7.

@@ -1570,9 +1570,9 @@ def gen_random(seed):
 # missorder: sustained misses, no walk left waiting for a read slot
 # ----------------------------------------------------------------------------
 
-# The lookups take about 51,000 cycles at L = 100, so a lookup starved early
+# The lookups take about 30,000 cycles at L = 100, so a lookup starved early
 # in the load passes the bound while the load still runs.
-MISSORDER_LOOKUPS = 15000
+MISSORDER_LOOKUPS = 9000
 MISSORDER_MAX_WAIT = 20000
 
 

@@ -37,13 +37,16 @@ Run Level        What ran
 
 Under sustained misses the lowest woken context always issued first, so a
 walk in a high context could wait for as long as the load lasted. The
-``missorder`` case (15,000 lookups that all miss at L = 100, offered in
+``missorder`` case (9,000 lookups that all miss at L = 100, offered in
 every cycle) fails when a result is more than 20,000 cycles late. On
 eed2595 it fails at the 273rd lookup; with the bound raised to 200,000 its
 longest wait there is 50,291 cycles. Commit 4c9db72 takes woken walks
 (``stw_round_robin_candidate``) and the idle-slot retry
 (``stw_round_robin_first``) round robin, and the longest wait becomes
-3,078 cycles. The miss-bound figure stays at 29.5 and every other case
+3,078 cycles. The case first held 15,000 lookups; it was cut to 9,000
+(about 30,000 cycles, a 1.7 MB case file), which still fails on the
+earlier context store at the 273rd lookup, and gives a longest wait of
+2,654 cycles on the mend. The miss-bound figure stays at 29.5 and every other case
 passes at both levels.
 
 The walker's mutant check then caught 25 of its 30 mutants, below the 85%

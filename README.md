@@ -35,7 +35,7 @@ by 10%, so every timing and power figure is an estimate.
 | One-table lookup that hits, port to port | at most 22 cycles | 18 | bench `+test=workload` |
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 29.5, missed: in steady state at L = 100 a read slot is held 7 cycles longer than L, and a freed slot waits about 1.5 cycles for the next step that misses (specification 14.3) | bench `+test=missbound` |
-| Longest wait of a lookup under sustained misses | at most 20,000 cycles at L = 100 (specification 14.3) | 3,078 | bench `+test=missbound,missorder` |
+| Longest wait of a lookup under sustained misses | at most 20,000 cycles at L = 100 (specification 14.3) | 2,654 | bench `+test=missbound,missorder` |
 | Setup, both modes, every corner | no negative slack | walker at global route -20.3 ps (run 135), -10.5 ps with the CRC gate's delay (run 137), -27.1 ps with the port branch delay as well (run 138), none routed; walker routed on 80e10a7 -23.9 ps (run 132, +5.1 ps on the RTL before 8c9803c, run 124); top -2.9 ps at 1 of 21,763 endpoints (`axi_rdata[296]` into the fill router, run 136, on the walker's clock tree views) | runs 135, 137, 138, 132, 124 and 136 |
 | Hold, removal, both modes | no negative slack | walker at global route +8.4 ps (run 135); walker routed on 80e10a7 -4.7 ps at 20 retire outputs (run 132); top hold -14.1 ps at 8 scan input endpoints at the fast corner and removal -60.7 ps into the core reset synchronizer (run 136) | runs 135, 132 and 136 |
 | Slew, capacitance and fanout | within the kit's limits | walker none at any corner (run 132); top 3 pins over the 0.32 ns limit at the slow corner (worst 0.349 ns) and 2 at the typical, against 23 before 27f4467 and 25 in run 125 (run 136) | runs 132 and 136 |
