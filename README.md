@@ -48,9 +48,9 @@ by 10%, so every timing and power figure is an estimate.
 | Detailed route, DRC and LVS | no violation | walker: 0 violations, DRC and LVS pass on 80e10a7 (run 132); 198 router violations when stopped on 4c9db72 (run 135); top: 0 router violations (run 136); DRC and LVS not run on it, since they need the routed walker's GDS | runs 132, 135 and 136 |
 | Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 43,380 synthesized (run 135) | run 135 |
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 31,564 synthesized (Yosys), 54,014 final without taps (run 136) | run 136 |
-| Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 19 of 20 on the control signals (walker); 27 of 30, and 15 of 20 on the control signals (top) | CI on a clean clone of c885106 |
-| Coverage of lines and branches | 90% | walker 100% and 99.4%, top 99.4% and 99.0% | CI on a clean clone of c885106 |
-| CI time | 20 minutes | 14 min 9 s, all 18 steps passing, on a clean clone of 8e13a85 with an empty HOME and nothing else running; 16 min 35 s on c885106 beside the top's threshold voltage stage and final report | `.ci/run` |
+| Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 19 of 20 on the control signals (walker); 27 of 30, and 15 of 20 on the control signals (top) | CI on clean clones of c885106 and a289912 |
+| Coverage of lines and branches | 90% | walker 100% and 99.4%, top 99.4% and 99.0% | CI on clean clones of c885106 and a289912 |
+| CI time | 20 minutes | 15 min 24 s, all 18 steps passing, on a clean clone of a289912 with an empty HOME and nothing else running; 14 min 9 s on 8e13a85 and 16 min 35 s on c885106 beside the top's threshold voltage stage and final report | `.ci/run` |
 
 ## RTL
 
@@ -137,14 +137,14 @@ Open, each listed in `signoff/pending` with its figure:
   landing, and derives the latency below which line buffers bind from it.
   A probe in a scratch copy of the bench measured about 10 cycles at L =
   22 to 26 (record 33 section 2). The text was not changed.
-- Walker mutants that survive (CI on c885106): 14 and 17
+- Walker mutants that survive (CI on c885106 and a289912): 14 and 17
   (the round-robin pointer of woken walks set with one bit flipped, and
   one bit of the retry pointer ignored), 19 (walk state macro write
   enable held high), 21 (tag macro enable held high), and on the control
   signals 95 (the sweep row's reset value). 14 and 17 give the same
   longest wait as the RTL (2,715 and 3,001 cycles), and no case observes
   the exact order of picks.
-- Top mutants that survive (CI on c885106): 24
+- Top mutants that survive (CI on c885106 and a289912): 24
   (a bit of the free context search forced), 25 (a bit of the woken
   walks' search ignored, in walker 2), 27 (a reset value of the fetch
   arbiter's walker register), and on the control signals 90 (a walker's
