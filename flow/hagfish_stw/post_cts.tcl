@@ -197,13 +197,179 @@ puts [format "post_cts: fast corner top register mean %.1f ps, walker registers 
   [register_mean min] [expr {[walker_pin_mean min] + $walker_fast_delay}]]
 
 # ----------------------------------------------------------------------------
-# Far clock sinks
+# Clock leaves
 # ----------------------------------------------------------------------------
-# A register that the tree builder joined to a distant leaf gets a clock
-# buffer beside it. The first APB request synchronizer stage sat 127 um
-# from its leaf with 98.6 ps of clock slew at the typical corner (run 94),
-# and the route repair, which buffered it, does not run at the top.
-set far_distance 50
+# Registers that follow their data along the spine end up on leaves far
+# from their driver. In run 136 such a port register sat 69.8 um from its
+# leaf and came 64.7 ps after the mean, and 36 leaf pins of the fetch
+# arbiter's FIFOs read up to 130.9 ps of clock slew once routed. A far
+# register is first moved to the nearest leaf of the same clock gate or of
+# the ungated tree. Leaves that still span more than two clusters, or that
+# reach a register far from their driver, are split into clusters, each
+# behind a buffer of its own, so every register of such a leaf sees the
+# same added stage. A register left far from every leaf gets a buffer
+# beside it.
+set far_distance  50
+set near_distance 25
+set cluster_size  25
+
+proc clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The gate or root that a leaf hangs from: buffers are walked through up to
+# a clock gate, an inverter or the clock port
+proc clock_domain { net } {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      return [$inst getName]
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set net $input
+  }
+  return unknown
+}
+
+proc leaf_sinks {} {
+  set leaves [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend leaves [$net getName] $iterm
+  }
+  return $leaves
+}
+
+proc distance_um { first second } {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$first getAvgXY] found x0 y0
+  lassign [$second getAvgXY] found x1 y1
+  return [expr {(abs($x0 - $x1) + abs($y0 - $y1)) / double($micron)}]
+}
+
+# Leaf drivers by domain
+set leaves [leaf_sinks]
+set domain_drivers [dict create]
+dict for {name sinks} $leaves {
+  set net [[lindex $sinks 0] getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  dict lappend domain_drivers [clock_domain $net] $driver
+}
+
+# Far registers moved to a near leaf of their domain
+set moved 0
+dict for {name sinks} $leaves {
+  set net [[lindex $sinks 0] getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set domain [clock_domain $net]
+  foreach iterm $sinks {
+    if {[distance_um $iterm $driver] <= $far_distance} {
+      continue
+    }
+    set best NULL
+    set best_distance $near_distance
+    foreach other [dict get $domain_drivers $domain] {
+      if {$other eq $driver} {
+        continue
+      }
+      set other_distance [distance_um $iterm $other]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$best getNet]
+    incr moved
+  }
+}
+puts "post_cts: $moved far clock sinks moved to a near leaf of their domain"
+estimate_parasitics -placement
+
+# Wide leaves split into clusters
+set split_nets 0
+set split_buffers 0
+dict for {name sinks} [leaf_sinks] {
+  set x_list {}
+  set y_list {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend x_list $x
+    lappend y_list $y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$x_list] - [tcl::mathfunc::min {*}$x_list], \
+                      [tcl::mathfunc::max {*}$y_list] - [tcl::mathfunc::min {*}$y_list]) / double($micron)}]
+  set driver [clock_driver [[lindex $sinks 0] getNet]]
+  set reach 0.0
+  if {$driver ne "NULL"} {
+    foreach iterm $sinks {
+      set reach [expr {max($reach, [distance_um $iterm $driver])}]
+    }
+  }
+  if {$span <= 2 * $cluster_size && $reach <= $far_distance} {
+    continue
+  }
+  set clusters [dict create]
+  foreach iterm $sinks x $x_list y $y_list {
+    set key [expr {int($x / ($cluster_size * $micron))}],[expr {int($y / ($cluster_size * $micron))}]
+    dict lappend clusters $key $iterm
+  }
+  foreach key [dict keys $clusters] {
+    set members [dict get $clusters $key]
+    set loads {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $members {
+      lappend loads [sta_pin $iterm]
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $members]
+    set buffer_name clock_cluster_buffer_$split_buffers
+    insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins $loads \
+      -location [list [expr {$x_sum / double($count) / $micron}] [expr {$y_sum / double($count) / $micron}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    [[lindex $members 0] getNet] setSigType CLOCK
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "post_cts: $split_nets wide or far clock leaves split by $split_buffers cluster buffers"
+estimate_parasitics -placement
+
+# Registers still far from their leaf
 set far_sinks 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -211,21 +377,15 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
-  set driver NULL
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
+  set driver [clock_driver $net]
   if {$driver eq "NULL"} {
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+  set distance [distance_um $iterm $driver]
   if {$distance <= $far_distance} {
     continue
   }
+  lassign [$iterm getAvgXY] found x y
   set name clock_sink_buffer_$far_sinks
   puts [format "post_cts: %s %.1f um from its clock driver, buffered" [get_full_name $pin] $distance]
   insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins $pin \
@@ -235,5 +395,65 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   incr far_sinks
 }
 puts "post_cts: $far_sinks far clock sinks buffered"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reset and scan input delay
+# ----------------------------------------------------------------------------
+# The reset pin and the scan inputs have a bound of one period or a setup
+# false path, so delay on them costs nothing. The core reset synchronizer
+# sits on a late leaf of the tree (805 ps against the 683 ps port reference
+# in run 136), and the scan inputs feed the walkers' chain heads, whose hold
+# lies inside the walker. The flow's hold repair left both alone while setup
+# elsewhere was negative (removal -60.7 ps, scan input hold -14.1 ps at
+# sign-off), so buffers are placed in front of each such port's loads here
+# until the worst hold or removal slack of its endpoints clears the margin.
+# The global route and sign-off read these paths up to 14 ps worse than the
+# placement estimate, hence the margin.
+set input_margin 30.0
+set input_cell   BUFx2_ASAP7_75t_R
+set input_ports  [concat [get_ports rst_n] [get_ports scan_in*]]
+set input_buffers 0
+foreach port $input_ports {
+  set name [get_full_name $port]
+  set endpoints [get_fanout -from $port -endpoints_only -flat]
+  if {[llength $endpoints] == 0} {
+    error "post_cts: $name reaches no endpoint"
+  }
+  set label [string map {[ _ ] {}} $name]
+  for {set step 0} {$step < 16} {incr step} {
+    set worst 1e9
+    foreach endpoint $endpoints {
+      set slack [get_property $endpoint slack_min]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst >= $input_margin} {
+      break
+    }
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads {}
+    set x_sum 0
+    set y_sum 0
+    foreach iterm [$net getITerms] {
+      lappend loads [sta_pin $iterm]
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set x [expr {$x_sum / double([llength $loads]) / $micron}]
+    set y [expr {$y_sum / double([llength $loads]) / $micron}]
+    insert_buffer -buffer_cell $input_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name ${label}_hold_delay$step -net_name ${label}_hold_delay$step
+    estimate_parasitics -placement
+    incr input_buffers
+  }
+  puts [format "post_cts: %s worst hold or removal slack %.1f ps after %d buffers" $name $worst $step]
+  if {$worst < $input_margin} {
+    error "post_cts: $name still at $worst ps after $step buffers"
+  }
+}
+puts "post_cts: $input_buffers reset and scan input delay buffers"
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
