@@ -107,3 +107,16 @@ odb::dbBlockage_create $block $corner_x0 $corner_y0 $corner_x1 $corner_y1
 puts [format "macros: key corner kept free from %.3f to %.3f, %.3f to %.3f" \
   [expr {$corner_x0 / double($micron)}] [expr {$corner_x1 / double($micron)}] \
   [expr {$corner_y0 / double($micron)}] [expr {$corner_y1 / double($micron)}]]
+
+# The key read data leave the macro's pin edge, and the lowest of them turn
+# down at its lower corner on that side. In run 139, 118 of the violations
+# left after the 5th pass of the detailed route lay within 2 um of that
+# corner, on M2 to M5 between key_read nets and the cells packed below and
+# beside it. The same keep-out as on the channel side is made there. A
+# strip beside the pins as well took row-end cells off the rows (DPL-0004).
+set pin_corner_x0 [expr {round([snap_down [expr {$key_x - $::env(MACRO_ROWS_HALO_X) - 2.16}] $core_x0 $site_width] * $micron)}]
+set pin_corner_x1 [expr {round(([snap_down [expr {$key_x + 2.16}] $core_x0 $site_width] + $site_width) * $micron)}]
+odb::dbBlockage_create $block $pin_corner_x0 $corner_y0 $pin_corner_x1 $corner_y1
+puts [format "macros: key pin corner kept free from %.3f to %.3f, %.3f to %.3f" \
+  [expr {$pin_corner_x0 / double($micron)}] [expr {$pin_corner_x1 / double($micron)}] \
+  [expr {$corner_y0 / double($micron)}] [expr {$corner_y1 / double($micron)}]]
