@@ -140,7 +140,8 @@ ECO_VT_FROM := $(if $(filter 1,$(ECO_ROUTE_REPAIR)),$(ECO_WALKER)/repaired.odb,$
 
 $(ECO_WALKER)/vt.odb: $(ECO_VT_FROM)
 	cp $< $(ECO_RESULTS)/5_2_route.odb
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco \
+	  VT_HOLD_MARGIN=$(WALKER_VT_HOLD_MARGIN) VT_SETUP_MARGIN=$(WALKER_VT_SETUP_MARGIN)
 	cp $(ECO_RESULTS)/5_2_route.odb $@
 
 $(ECO_WALKER)/routed.odb: $(ECO_WALKER)/vt.odb

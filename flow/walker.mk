@@ -152,10 +152,17 @@ WALKER_ECO_FROM := $(if $(filter 1,$(WALKER_ROUTE_REPAIR)),$(WALKER_BUILD)/repai
 # worse than the step did in run 116 (-1.7 against +0.06 ps)
 WALKER_VT_HOLD_MARGIN = 3
 
+# Setup margin of the swaps, in ps: sign-off read config_data[31] into the
+# configuration port register at -0.73 ps in run 140, where the step's
+# worst setup slack was +8.98 ps. The step reads that path at +20.0 ps,
+# because its port reference register is clocked 20.8 ps earlier than
+# sign-off's, so this margin alone does not reach it.
+WALKER_VT_SETUP_MARGIN = 10
+
 $(WALKER_BUILD)/eco.odb: $(WALKER_ECO_FROM) $(WALKER_BUILD)/eco.inputs
 	cp $< $(WALKER_RESULTS)/5_2_route.odb
 	$(WALKER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco \
-	  VT_HOLD_MARGIN=$(WALKER_VT_HOLD_MARGIN)
+	  VT_HOLD_MARGIN=$(WALKER_VT_HOLD_MARGIN) VT_SETUP_MARGIN=$(WALKER_VT_SETUP_MARGIN)
 	cp $(WALKER_RESULTS)/5_2_route.odb $@
 
 # Port register clock delays, far clock sink buffers and setup repair on

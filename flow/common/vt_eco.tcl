@@ -54,9 +54,12 @@ proc vt_twin { master suffix } {
     return ""
   }
   set twin_name $stem$suffix
-  # The dont-use list bars scan flops from synthesis only
+  # The dont-use list bars scan flops from synthesis only, and the hold
+  # repair places the HB delay cells that it bars. A cell already in the
+  # design may therefore change its threshold voltage, since sign-off's
+  # worst setup path in run 140 ran through two HB cells.
   foreach pattern $dont_use {
-    if {[string match $pattern $twin_name] && ![string match SDF* $twin_name]} {
+    if {[string match $pattern $twin_name] && ![string match $pattern $name] && ![string match SDF* $twin_name]} {
       return ""
     }
   }
