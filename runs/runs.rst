@@ -159,6 +159,10 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 136 hagfish_stw  sign-off (part)  -2.9      -2.9      -60.7     0        0        54,014    n/a
 137 stw_walker   global route     -10.5     -44.4     +10.2     0        n/a      n/a       n/a
 138 stw_walker   global route     -27.1     -105.5    +8.8      0        n/a      n/a       n/a
+139 stw_walker   detailed route   -27.1     -105.5    +8.8      0        80       n/a       n/a
+140 stw_walker   sign-off         -0.7      -0.7      met       0        0        53,391    n/a
+141 hagfish_stw  global route     -87.5     -9,406.1  -22.9     0        n/a      n/a       n/a
+142 hagfish_stw  global route     -78.9     -1,938.2  -22.2     0        n/a      n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -376,6 +380,14 @@ miss, its DRC figure the router's count, and its DRC, LVS, power and IR
 checks did not run without the walker's GDS. Runs 137 and 138 are run
 135's placement with the clock gate delays of ``gated_skew.tcl``, stopped
 at global route (record 33).
+Run 139 is the walker built again on the flow of run 138; its WNS, TNS
+and hold are the global route's and its DRC figure the router's count
+when its detailed route was stopped after the 17th iteration. Run 140 is
+the walker with the key macro's pin corner kept free, routed with no
+violation and taken through the whole sign-off command. Runs 141 and 142
+are the top on run 139's views with the new clock tree steps, stopped at
+global route, where their hold is the flow's own, with its 32 ps early
+margin on the AXI read inputs (record 34).
 
 2 Records
 =========
@@ -456,6 +468,9 @@ Record                         Decision
 33_round_robin_rebuild.rst     Round-robin picker; early clock gate branches
                                delayed at the gate; the top routed on the
                                current RTL; walker route not converged
+34_key_corner_route.rst        Walker routed on the current RTL with the key
+                               macro's pin corner kept free; top reset
+                               synchronizer and clock leaves at the tree step
 ============================== =================================================
 
 3 RTL freeze

@@ -14,20 +14,19 @@ read port. The design is built in the ASAP7 kit for a 1.0 GHz core clock.
 
 The targets are the specification's. The RTL is that of commit 4c9db72,
 and each figure names the run that made it (run records in `runs/`).
-Neither level is signed off. On this RTL the walker was built from
-synthesis to global route (run 135); its detailed route did not converge
-(198 violations after 11 iterations) and was stopped, so it has no
-routed database. The top was built on run 135's walker views (the placed
-walker's, then those of its clock tree) through its detailed route with
-no router violation (run 136), and taken through the sign-off command on
-the clock tree's views, since the routed walker's do not exist. Its DRC,
-LVS, power and IR checks could not run, because they need the routed
-walker's GDS. Flat timing and the late ECO's layout were not run on this
-RTL. The last finished layouts are the
-walker's run 132 (RTL of 80e10a7, flow of 1aac62e), taken through the
-whole sign-off command, and the top's run 125 (commit b46eb86, RTL before
-8c9803c), timed by part of it. The SRAMs have typical-only views derated
-by 10%, so every timing and power figure is an estimate.
+Neither level is signed off. The walker on this RTL was routed with no
+violation and taken through the whole sign-off command (run 140, flow of
+commit 5f5aee1): it fails one item, setup by 0.73 ps at one configuration
+input, and passes every other, DRC, LVS, power, IR, port register skew and
+clock slew among them. The top was routed on this RTL only on the walker
+views of an earlier build's clock tree (run 136) and taken through the
+sign-off command on them, without GDS, DRC, LVS, power or IR. Its tree
+step was changed since (runs 141 and 142), and the new top stops at
+global route with setup -78.9 ps, so the top has no layout on the routed
+walker, and flat timing did not run. The last finished top layout is run
+125 (commit b46eb86, RTL before 8c9803c), timed by part of the sign-off
+command. The SRAMs have typical-only views derated by 10%, so every
+timing and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,17 +35,17 @@ by 10%, so every timing and power figure is an estimate.
 | One walk step on a cache hit | at most 10 cycles | 9 | bench `+test=workload` |
 | Miss-bound host reads per host latency | 4 x `MSHR_COUNT` = 32 | 29.5, missed: in steady state at L = 100 a read slot is held 7 cycles longer than L, and a freed slot waits about 1.5 cycles for the next step that misses (specification 14.3) | bench `+test=missbound` |
 | Longest wait of a lookup under sustained misses | at most 20,000 cycles at L = 100 (specification 14.3) | 2,654 | bench `+test=missbound,missorder` |
-| Setup, both modes, every corner | no negative slack | walker at global route -20.3 ps (run 135), -10.5 ps with the CRC gate's delay (run 137), -27.1 ps with the port branch delay as well (run 138), none routed; walker routed on 80e10a7 -23.9 ps (run 132, +5.1 ps on the RTL before 8c9803c, run 124); top -2.9 ps at 1 of 21,763 endpoints (`axi_rdata[296]` into the fill router, run 136, on the walker's clock tree views) | runs 135, 137, 138, 132, 124 and 136 |
-| Hold, removal, both modes | no negative slack | walker at global route +8.4 ps (run 135); walker routed on 80e10a7 -4.7 ps at 20 retire outputs (run 132); top hold -14.1 ps at 8 scan input endpoints at the fast corner and removal -60.7 ps into the core reset synchronizer (run 136) | runs 135, 132 and 136 |
-| Slew, capacitance and fanout | within the kit's limits | walker none at any corner (run 132); top 3 pins over the 0.32 ns limit at the slow corner (worst 0.349 ns) and 2 at the typical, against 23 before 27f4467 and 25 in run 125 (run 136) | runs 132 and 136 |
-| Port register clock skew, every corner | within 50 ps of the mean register clock (sign-off limit) | walker 61.8 ps at the slow corner (run 132); the retire register's gate now takes its delay at the tree step, 12.0 ps behind the mean there (run 138, not routed); top 64.7 ps at the slow corner at 2 of 1,171 port registers (`u_match_definer.port_tag_q[5]`), and 36 register clock pins over the 60 ps clock slew limit at the typical corner, worst 130.9 ps (run 136) | runs 132, 138 and 136 |
-| SLVT share of cells | at most 28% | walker 7.0% (run 132); top 7.1% (3,820 of 54,014, run 136) | runs 132 and 136 |
+| Setup, both modes, every corner | no negative slack | walker -0.73 ps at 1 of 29,331 endpoints (`config_data[31]` into the configuration port, run 140); top -2.9 ps at 1 of 21,763 endpoints on the walker's clock tree views (run 136), -78.9 ps at global route after the tree step changes (run 142) | runs 140, 136 and 142 |
+| Hold, removal, both modes | no negative slack | walker met at every corner (run 140); top hold -14.1 ps at 8 scan input endpoints at the fast corner and removal -60.7 ps into the core reset synchronizer (run 136), removal +21.9 ps at global route with the synchronizer moved earlier (run 142) | runs 140, 136 and 142 |
+| Slew, capacitance and fanout | within the kit's limits | walker none at any corner (run 140); top 3 pins over the 0.32 ns limit at the slow corner (worst 0.349 ns) and 2 at the typical, against 23 before 27f4467 and 25 in run 125 (run 136) | runs 140 and 136 |
+| Port register clock skew and clock slew, every corner | within 50 ps of the mean register clock, and 60 ps of clock slew (sign-off limits) | walker met (run 140); top 64.7 ps at the slow corner at 2 of 1,171 port registers (`u_match_definer.port_tag_q[5]`), and 36 register clock pins over the clock slew limit, worst 130.9 ps (run 136); the tree step now moves or clusters far registers instead (run 142, not routed) | runs 140, 136 and 142 |
+| SLVT share of cells | at most 28% | walker 6.5% (3,446 of 53,391, run 140); top 7.1% (3,820 of 54,014, run 136) | runs 140 and 136 |
 | Walker starting utilization | 54% | 54% | run 80 |
 | Plain channels between partitions | at most 12 um | 11.88 um | run 18 |
 | Static IR drop, walker share | at most 0.5% | 0.497% | run 132 |
 | Static IR drop, top share | at most 2.5% | not run on the current RTL, since it needs the routed walker's GDS; 1.42% VDD at u_walker3 and 1.38% VSS on the earlier RTL (run 125) | run 125 |
-| Detailed route, DRC and LVS | no violation | walker: 0 violations, DRC and LVS pass on 80e10a7 (run 132); 198 router violations when stopped on 4c9db72 (run 135); top: 0 router violations (run 136); DRC and LVS not run on it, since they need the routed walker's GDS | runs 132, 135 and 136 |
-| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 43,380 synthesized (run 135) | run 135 |
+| Detailed route, DRC and LVS | no violation | walker: 0 router violations, DRC and LVS pass (run 140); top: 0 router violations (run 136), DRC and LVS not run on the current RTL, since the top was not laid out on the routed walker | runs 140 and 136 |
+| Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 43,372 synthesized, 53,391 final without taps (run 140) | run 140 |
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 31,564 synthesized (Yosys), 54,014 final without taps (run 136) | run 136 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 19 of 20 on the control signals (walker); 27 of 30, and 15 of 20 on the control signals (top) | CI on clean clones of c885106 and a289912 |
 | Coverage of lines and branches | 90% | walker 100% and 99.4%, top 99.4% and 99.0% | CI on clean clones of c885106 and a289912 |
@@ -83,47 +82,37 @@ run on the current RTL.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The walker has no routed layout on the current RTL. Its detailed route
-  in run 135 kept violations at the key macro's lower left corner and in
-  the spine-edge strip in front of the retire register, where 44 port
-  register clock delay buffers stood among cells over 80% of the area
-  (record 33). The flow now gives early clock gate branches their delay
-  at the gate (`flow/stw_walker/gated_skew.tcl`): the retire register's
-  gate instead of 77 registers, and the CRC partial registers' gate,
-  whose 95 ps of skew against their launch made the worst setup paths.
-  Runs 137 and 138 took this to global route only. The next worst setup
-  path runs from the data row register through three corridor repeaters
-  to the D3 address (-27.1 ps at global route in run 138), so the walker
-  setup of run 124 (+5.1 ps) has not been reached again.
-- The last routed walker (run 132, 80e10a7) failed slack (setup -23.9
-  ps, output hold -4.7 ps) and clocks (port register skew 61.8 ps, one
-  clock pin at 60.5 ps of slew).
-- The top on the current RTL (run 136, record 33) was routed with no
-  router violation and taken through the sign-off command on the views of
-  run 135's clock tree. It ended `SIGNOFF FAIL` with 20 checks passing,
+- The walker (run 140, record 34) fails sign-off on one setup item:
+  -0.73 ps from `config_data[31]` through two HB hold cells into the
+  configuration port register. The flow reads that path at +20.0 ps,
+  because the port reference register that its SDC picks is clocked 20.8
+  ps earlier than sign-off's, so its threshold voltage stage does not
+  reach it. Its figures were written to `runs/signoff.csv` by that run.
+- The top has no layout on the routed walker. Its last sign-off run (run
+  136, on the views of an earlier build's clock tree) passed 20 checks,
   equivalence, rtl, gate-level simulation, bench, mutants, coverage,
-  routing, grid, macros and the constraint checks among them. Open: setup
-  -2.9 ps at one AXI read data input, hold -14.1 ps at 8 scan input
+  routing, grid, macros and the constraint checks among them, and failed
+  setup -2.9 ps at one AXI read data input, hold -14.1 ps at 8 scan input
   endpoints, removal -60.7 ps into the core reset synchronizer, 3 pins
-  over the slew limit, port register skew 64.7 ps at two north port tag
-  registers and 36 register clock pins over the clock slew limit. DRC,
-  LVS, power and IR could not run without the routed walker's GDS, and
-  the top has no GDS. The crossings check found the 32 scan port inputs
-  of the walkers' chains unlisted, and passes with the entry now in
-  `signoff/hagfish_stw.toml` (rerun of that check alone). The record check
-  fails because the top's recorded figures were not renewed. Its own
-  floorplan and SLVT checks pass on run 136; its scan shift simulation
-  needs the routed walker's database and was not run.
-- The top's `levels` check stays open while the walker is open.
-- Flat timing was not run on the current RTL, since the walker has no
-  routed layout. On the earlier RTL (runs 125 and 124) it failed setup by
-  up to 178.1 ps at 94 endpoints (record 31 section 4), and before
-  27f4467 by 87.2 ps at 19 endpoints.
+  over the slew limit, port register skew 64.7 ps and 36 register clock
+  pins over the clock slew limit. The tree step now clusters far
+  registers, delays the reset and scan inputs and moves the reset
+  synchronizer earlier (run 142): removal reads +21.9 ps at global route,
+  but setup reads -78.9 ps on the configuration paths from the register
+  file to walkers 2 and 3 and -24.6 ps at 125 north port header
+  registers, whose `lookup_valid` path carries three hold buffers. These
+  were not traced further, and the top was not routed. DRC, LVS, power,
+  IR, record and levels stay open until it is. Its own floorplan and SLVT
+  checks pass on run 136; its scan shift simulation was not run.
+- Flat timing was not run on the current RTL, since the top is not laid
+  out on the routed walker. On the earlier RTL (runs 125 and 124) it
+  failed setup by up to 178.1 ps at 94 endpoints (record 31 section 4),
+  and before 27f4467 by 87.2 ps at 19 endpoints.
 - The late ECO (generation compare): its patches apply exactly to the
   current RTL (`make eco-source`), and its walker bench passes with the
-  current cases (`eco/bench.rst` section 5.7). It has no layout on the
-  current RTL; on the RTL before the queue change its cones in run 124's
-  walker proved equal (run 127, record 30) and were not routed.
+  current cases (`eco/bench.rst` section 5.7). Its layout on the routed
+  walker of run 140 (run 143) had not finished when these figures were
+  written, and its sign-off did not run.
 - The RVT XOR and XNOR cells lose a fast-corner arc in the flow's
   two-corner timing (STA-1111), so the flow can read their hold up to 5.8
   ps better than sign-off (record 21 section 8).
@@ -202,7 +191,7 @@ the installed `signoff` command, which the project configures in
 | `make test` | The landing checks, as CI runs them (`.ci/run`) |
 | `make walker-place` | Walker synthesis, floorplan and global placement |
 | `make top-place` | Top synthesis, floorplan and global placement |
-| `make walker-final` | Walker through clock tree, detailed route, threshold voltage ECO, fill and GDS (in run 135, 40 min from synthesis to global route at 8 threads; in run 132 the detailed route took 2 h 5 min at 11 threads and about 23 GB, and the rest 10 min) |
+| `make walker-final` | Walker through clock tree, detailed route, threshold voltage ECO, fill and GDS (run 140: about 26 min from floorplan to global route at 4 threads, the detailed route 33 min at 11 threads with a peak of 24 GB, and the rest about 10 min) |
 | `make walker-views-cts` | The walker's LEF and Liberty on its clock tree with placement estimates, for the top's clock tree and global route |
 | `make top-drt` | Top through clock tree, global route and detailed route on those views (in run 136 the global route's slew repair took 62 min, and the detailed route about 40 GB at 10 threads with nothing large beside it) |
 | `make top-final` | Top through threshold voltage ECO, fill and GDS on the routed walker's views |
