@@ -322,11 +322,10 @@ The findings are listed in the following table.
      - The frozen walker is closed first, and the ECO stage finds its
        objects by query.
      - Open: the stage (``flow/eco.mk``) finds the cones by query and ran
-       on run 124's routed walker (run 127, record 30), but the frozen
-       walker is not closed: on the RTL of 80e10a7 it misses setup by
-       23.9 ps at four CRC endpoints and the port register skew limit by
-       11.8 ps (run 132), and the clock and setup ECO stage for them has
-       not finished its route (run 134, record 32).
+       on run 124's routed walker (run 127, record 30). The frozen walker
+       on the current RTL (run 140, record 34) passes every sign-off item
+       but one setup path, which misses by 0.73 ps, and the ECO's layout
+       on it has not finished.
 
 3 Bench findings
 ================

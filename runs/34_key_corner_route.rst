@@ -104,6 +104,15 @@ with the HB cells allowed to change their threshold voltage. It swapped
 the sign-off figure stayed at -0.73 ps. The pending row for clocks is
 removed and the slack row names this path.
 
+The last sign-off run, with ``--record``, which wrote the walker's
+figures to ``runs/signoff.csv``, ended::
+
+   SIGNOFF OPEN stw_walker (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its static IR drop is 0.497% on VDD and 0.319% on VSS against the
+walker's 0.5% share, its power 87.5 mW, its worst hold +3.2 ps, and its
+mutant check caught 26 of 30 and 19 of 20 on the control signals.
+
 The final walker holds 53,391 cells without taps, 3,446 of them SLVT
 (6.5%, ``check_slvt.py``), and the project's floorplan and scan checks pass
 on it (8 chains, 14,177 flops). Its picture is
@@ -165,3 +174,18 @@ run 141. The worst hold at global route is the fill router's AXI read data
 against the flow's own 32 ps early margin (-22.2 ps). Neither the causes
 of the added hold buffers nor the late configuration register leaf were
 traced further, and the top was not taken past global route.
+
+5 Not run
+=========
+
+- The top on the routed walker of run 140: its detailed route, GDS and
+  sign-off, and so the top's DRC, LVS, power, IR, record and levels
+  checks and its scan shift simulation.
+- Flat timing, which needs that top.
+- The late ECO on run 140's walker (run 143, ``make eco-walker-final``) was
+  started; its full route was still in its second iteration (24,679
+  violations after the first) when this record was written, and its
+  sign-off did not run.
+- The cause of the added hold buffers on the top's ``lookup_valid`` paths
+  and of the late leaf of the register file's configuration registers
+  (section 4).

@@ -28,15 +28,15 @@ stw_walker,bench_hit_step_cycles,9
 stw_walker,bench_lookups_per_kcycle,1000
 stw_walker,bench_steady_end_ns,10268
 stw_walker,bench_steady_start_ns,8268
-stw_walker,cell_area_um2,9492.83
+stw_walker,cell_area_um2,9585.21
 stw_walker,core_area_um2,29549.8
 stw_walker,die_area_um2,29965.9
 stw_walker,excepted_endpoints,8
 stw_walker,exceptions,3
-stw_walker,hold_slack_ns,-0.00465
+stw_walker,hold_slack_ns,0.003153
 stw_walker,period_ns,1
-stw_walker,power_mw,88.0684
-stw_walker,setup_slack_ns,-0.023942
-stw_walker,synth_cells,42026
-stw_walker,timed_endpoints,59034
-stw_walker,wire_length_um,475585
+stw_walker,power_mw,87.5207
+stw_walker,setup_slack_ns,-0.00073
+stw_walker,synth_cells,43372
+stw_walker,timed_endpoints,59076
+stw_walker,wire_length_um,439646

@@ -42,7 +42,7 @@ timing and power figure is an estimate.
 | SLVT share of cells | at most 28% | walker 6.5% (3,446 of 53,391, run 140); top 7.1% (3,820 of 54,014, run 136) | runs 140 and 136 |
 | Walker starting utilization | 54% | 54% | run 80 |
 | Plain channels between partitions | at most 12 um | 11.88 um | run 18 |
-| Static IR drop, walker share | at most 0.5% | 0.497% | run 132 |
+| Static IR drop, walker share | at most 0.5% | 0.497% VDD, 0.319% VSS (run 140) | run 140 |
 | Static IR drop, top share | at most 2.5% | not run on the current RTL, since it needs the routed walker's GDS; 1.42% VDD at u_walker3 and 1.38% VSS on the earlier RTL (run 125) | run 125 |
 | Detailed route, DRC and LVS | no violation | walker: 0 router violations, DRC and LVS pass (run 140); top: 0 router violations (run 136), DRC and LVS not run on the current RTL, since the top was not laid out on the routed walker | runs 140 and 136 |
 | Walker cells | 24,000 estimated (limit 48,000 x 1.5 synthesized) | 43,372 synthesized, 53,391 final without taps (run 140) | run 140 |
