@@ -182,10 +182,11 @@ traced further, and the top was not taken past global route.
   sign-off, and so the top's DRC, LVS, power, IR, record and levels
   checks and its scan shift simulation.
 - Flat timing, which needs that top.
-- The late ECO on run 140's walker (run 143, ``make eco-walker-final``) was
-  started; its full route was still in its second iteration (24,679
-  violations after the first) when this record was written, and its
-  sign-off did not run.
+- The late ECO on run 140's walker (run 143, ``make eco-walker-final``):
+  its cones were copied into the routed walker, and its full route was
+  stopped in the second detailed route iteration (24,679 violations after
+  the first) to leave the machine to the landing checks. Its sign-off did
+  not run.
 - The cause of the added hold buffers on the top's ``lookup_valid`` paths
   and of the late leaf of the register file's configuration registers
   (section 4).

@@ -163,6 +163,7 @@ No. Level        Stage reached    WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC    
 140 stw_walker   sign-off         -0.7      -0.7      met       0        0        53,391    n/a
 141 hagfish_stw  global route     -87.5     -9,406.1  -22.9     0        n/a      n/a       n/a
 142 hagfish_stw  global route     -78.9     -1,938.2  -22.2     0        n/a      n/a       n/a
+143 stw_walker   ECO route        n/a       n/a       n/a       n/a      24,679   n/a       n/a
 === ============ ================ ========= ========= ========= ======== ======== ========= ===========
 
 Runs 1 to 3 are at ``MSHR_COUNT`` 16 with 512-bit line buffers. Runs 4 to
@@ -387,7 +388,9 @@ the walker with the key macro's pin corner kept free, routed with no
 violation and taken through the whole sign-off command. Runs 141 and 142
 are the top on run 139's views with the new clock tree steps, stopped at
 global route, where their hold is the flow's own, with its 32 ps early
-margin on the AXI read inputs (record 34).
+margin on the AXI read inputs. Run 143 is the late ECO on run 140's
+walker, stopped in its detailed route; its DRC figure is the router's
+count after the first iteration (record 34).
 
 2 Records
 =========

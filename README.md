@@ -111,8 +111,8 @@ Open, each listed in `signoff/pending` with its figure:
 - The late ECO (generation compare): its patches apply exactly to the
   current RTL (`make eco-source`), and its walker bench passes with the
   current cases (`eco/bench.rst` section 5.7). Its layout on the routed
-  walker of run 140 (run 143) had not finished when these figures were
-  written, and its sign-off did not run.
+  walker of run 140 (run 143) was stopped in its detailed route, and its
+  sign-off did not run.
 - The RVT XOR and XNOR cells lose a fast-corner arc in the flow's
   two-corner timing (STA-1111), so the flow can read their hold up to 5.8
   ps better than sign-off (record 21 section 8).
