@@ -49,7 +49,7 @@ timing and power figure is an estimate.
 | Top cells | 16,000 estimated (limit 32,000 x 1.5 synthesized) | 31,564 synthesized (Yosys), 54,014 final without taps (run 136) | run 136 |
 | Mutants caught, walker and top | 26 of 30, 14 of 20 | 26 of 30, and 19 of 20 on the control signals (walker); 27 of 30, and 15 of 20 on the control signals (top) | CI on clean clones of c885106 and a289912 |
 | Coverage of lines and branches | 90% | walker 100% and 99.4%, top 99.4% and 99.0% | CI on clean clones of c885106 and a289912 |
-| CI time | 20 minutes | 15 min 24 s, all 18 steps passing, on a clean clone of a289912 with an empty HOME and nothing else running; 14 min 9 s on 8e13a85 and 16 min 35 s on c885106 beside the top's threshold voltage stage and final report | `.ci/run` |
+| CI time | 20 minutes | 20 min 25 s, all 18 steps passing, on a clean clone of cceb7ec with an empty HOME, beside the walker's sign-off run and the ECO route (over the target there); 15 min 24 s on a289912 with nothing else running | `.ci/run` |
 
 ## RTL
 
