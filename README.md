@@ -76,7 +76,10 @@ meets the throughput, latency and wait targets, with coverage and mutants
 in CI; the full-size RTL of both levels; constraints for both modes; and
 the project's own checks (floorplan and scan targets, supply sources, SLVT
 share, scan shift simulation, four-state reset, register reset, flat
-timing), each seen to fail on a bad input. `make signoff` ran in one piece
+timing), each seen to fail on a bad input. The walker's layout on the
+current RTL (run 140) routes with no violation and passes every sign-off
+item but one setup path, and its scan shift simulation passes on it.
+`make signoff` ran in one piece
 from a clean checkout at both levels on the RTL of record 19; it has not
 run on the current RTL.
 
